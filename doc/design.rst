@@ -1,0 +1,428 @@
+Blackcap-MDC design specification
+=================================
+
+Blackcap-MDC is built as one top level (``blackcap_mdc``) with four copies of
+one hardened partition (``mdc_quadrant``, instances ``u_quad0`` to
+``u_quad3``). The top holds the network port, the transaction tracker, the
+store staging, the thread sequencer, both address generators, the register
+port, the MBIST controller and the TAP in a central spine. Each partition
+holds the eight buffer SRAMs of one quadrant, both crossbars and the fabric
+ports. The ports and registers seen by a user are in the interface
+specification (*Blackcap-MDC interface*). This document gives the units, the
+pipeline, the boundary between the levels, the clocking and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``noc_port``
+     - top
+     - request and response link registers at the north edge, both credit
+       counters and the tags in flight (reset by ``noc_rst_n`` only)
+   * - ``txn_tracker``
+     - top
+     - tag pool of 128, one 64-bit entry per read in ``sram_2p_128x64``,
+       outstanding-beat counters per thread and slot
+   * - ``rsp_steer``
+     - top
+     - tracker lookup of each response beat and delivery to its quadrant
+   * - ``agu_load``
+     - top
+     - expands a load descriptor into 32-byte read requests and their
+       tracker entries
+   * - ``req_arb``
+     - top
+     - fills the read half and the write half of each request beat, each
+       against its own credits
+   * - ``agu_store``
+     - top
+     - expands a store descriptor into drain commands for a quadrant
+   * - ``store_stage``
+     - top
+     - write beats waiting for write credit, in two ``sram_1p_64x256``
+   * - ``thread_seq``
+     - top
+     - 16 queues of 16 descriptors in ``sram_1p_256x128``, ordering rules,
+       round-robin pick, completion
+   * - ``reg_port``
+     - top
+     - register port, descriptor assembly, handshake to the core domain
+   * - ``mbist_ctrl``
+     - top
+     - March C- on the top's four SRAMs, start and result collection for the
+       partitions
+   * - ``tap_ctrl``
+     - top
+     - 1149.1 TAP with IDCODE, BYPASS, MBIST_RUN and MBIST_STATUS
+   * - ``load_xbar``
+     - partition
+     - lane crossbar from a response beat to the four load SRAMs, byte masks
+       to bit masks
+   * - ``store_xbar``
+     - partition
+     - lane crossbar from the four store SRAMs and the carry row to one
+       memory chunk, byte mask
+   * - ``fab_rd_port``, ``fab_wr_port``
+     - partition
+     - 64-bit read port and 64-bit masked write port, registered at the
+       outer edge
+   * - ``quad_bist``
+     - partition
+     - March C- and mask test on the eight SRAMs, result bits
+
+Wrappers hold every cell that is not plain logic: ``sram_2p_128x64``
+(``fakeregfile_128x64``), ``sram_1p_256x128`` (``fakeram_256x128``),
+``sram_1p_64x256`` (``fakeram7_64x256``), ``clock_gate``
+(``ICGx1_ASAP7_75t_R``), ``sync_cell`` (two flops), ``reset_sync`` and
+``clock_mux``. Each SRAM wrapper contains the BIST multiplexers in front of its
+macro. The kit's models of these macros are wrong or empty, so the project has
+its own behavioural models in ``rtl/models/`` with the pins of the LEF.
+
+Lane width
+~~~~~~~~~~
+
+``LANE_BYTES`` is a parameter of ``mdc_quadrant`` with the value 1 (32 byte
+lanes). Every destination lane selects any source byte, so unaligned transfers
+need no extra stage. The value 2 (16 two-byte lanes) cannot move data between
+odd and even byte addresses without an added byte rotate stage, so it is not
+offered. The first synthesis records the cell count at the value 1.
+
+Response pipeline
+-----------------
+
+A response beat reaches its SRAM at the seventh edge, counting the edge that
+captures it at the port pins as the first. The path never stalls, so a credit
+is returned for every beat as it is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - stage
+   * - 1
+     - ``noc_port``
+     - capture at the north-edge port registers, credit returned, tag
+       cleared from the tags in flight
+   * - 2
+     - ``rsp_steer``
+     - tracker SRAM read address registered, data held in parallel
+   * - 3
+     - ``rsp_steer``
+     - entry decode into the ``ld_*`` fields, quadrant valid
+   * - 4
+     - ``rsp_steer``
+     - spine register near the partition pins (``ld_*`` outputs)
+   * - 5
+     - ``load_xbar``
+     - partition input register at its inner edge
+   * - 6
+     - ``load_xbar``
+     - lane select, crossbar and mask expansion into the SRAM input
+       registers, behind the BIST multiplexer
+   * - 7
+     - SRAM
+     - write
+
+The tracker counts the beat as retired for its thread and slot at edge 7,
+through a delay line in ``txn_tracker``, so a load completes only after its
+last byte is in the SRAM.
+
+A load beat's tracker entry (64 bits) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - quadrant
+   * - 13:2
+     - ``buf_start``: buffer byte address of the first byte moved
+   * - 18:14
+     - ``src_start``: chunk offset of the first byte moved
+   * - 24:19
+     - ``length``: bytes moved, 1 to 32
+   * - 27:25
+     - ``row_log2`` (L)
+   * - 30:28
+     - ``stride_log2`` (S)
+   * - 34:31
+     - thread
+   * - 35
+     - slot
+   * - 63:36
+     - 0
+
+Byte k of the beat (k = 0 to ``length`` - 1) goes to buffer byte
+``buf_start + k`` (modulo 4096) from chunk offset
+``src_start + ((k >> L) << S) + (k & (2^L - 1))``. An unpacked beat has
+L = S = 5, so the source is ``src_start + k``.
+
+Partition boundary
+------------------
+
+Every partition input is registered at the inner edge, and every output comes
+from a flop. The response bus (``ld_*``) and the drain command bus
+(``st_cmd_*``) are one bus each down the spine, shared by all four partitions,
+with a valid for each. The store beats (``st_out_*``) come back on one bus from
+each partition and are ORed at the top (a partition drives 0 when not valid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``fab_clk``
+     - in
+     - 1
+     - clocks
+   * - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - 1
+     - functional resets from the top, asserted and released synchronously to
+       their clocks, low during MBIST mode. Synchronized again inside
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - scan chains
+   * - ``bist_mode``
+     - in
+     - 1
+     - MBIST mode flag, synchronized inside into ``core_clk`` and ``fab_clk``.
+       Selects ``core_clk`` for the fabric-side SRAM clocks
+   * - ``bist_start``
+     - in
+     - 1
+     - core_clk pulse from ``mbist_ctrl``: start the test
+   * - ``bist_done``
+     - out
+     - 1
+     - the test has ended (held until the next start)
+   * - ``bist_fail``
+     - out
+     - 8
+     - one bit per SRAM, load 0 to 3 then store 0 to 3 (held)
+   * - ``ld_valid``
+     - in
+     - 1
+     - a response beat for this quadrant
+   * - ``ld_data``
+     - in
+     - 256
+     - the beat's 32 bytes
+   * - ``ld_buf_start``
+     - in
+     - 12
+     - tracker field ``buf_start``
+   * - ``ld_src_start``
+     - in
+     - 5
+     - tracker field ``src_start``
+   * - ``ld_length``
+     - in
+     - 6
+     - tracker field ``length``
+   * - ``ld_row_log2``, ``ld_stride_log2``
+     - in
+     - 3
+     - tracker fields L and S
+   * - ``st_cmd_valid``
+     - in
+     - 1
+     - a drain command for this quadrant
+   * - ``st_cmd_read``
+     - in
+     - 1
+     - read buffer row ``st_cmd_row`` into the window, moving the row read
+       before it into the carry register
+   * - ``st_cmd_row``
+     - in
+     - 7
+     - buffer row
+   * - ``st_cmd_emit``
+     - in
+     - 1
+     - produce one store beat from the window after this command's read
+   * - ``st_cmd_src_start``
+     - in
+     - 6
+     - window offset of the first byte moved (0 to 63, carry row first)
+   * - ``st_cmd_dst_start``
+     - in
+     - 5
+     - chunk offset of the first byte moved
+   * - ``st_cmd_length``
+     - in
+     - 6
+     - bytes moved, 1 to 32
+   * - ``st_cmd_row_log2``, ``st_cmd_stride_log2``
+     - in
+     - 3
+     - L and S, as for loads
+   * - ``st_out_valid``
+     - out
+     - 1
+     - a store beat, four core_clk edges after the command was sampled at
+       the partition's input register
+   * - ``st_out_data``
+     - out
+     - 256
+     - the chunk's bytes, 0 where not moved
+   * - ``st_out_mask``
+     - out
+     - 32
+     - the byte enables
+   * - ``fab_rd_*``, ``fab_wr_*``
+     - 
+     - 
+     - the quadrant's fabric ports, as ``fab_qN_*`` in the interface
+       specification
+
+For a store beat, byte k (k = 0 to ``length`` - 1) comes from window offset
+``src_start + k`` and goes to chunk offset
+``dst_start + ((k >> L) << S) + (k & (2^L - 1))``. Window offsets 0 to 31 are
+the carry row and 32 to 63 the row read last.
+
+Core-domain interfaces between top units
+----------------------------------------
+
+A descriptor travels as the bundle ``desc_t`` in ``rtl/mdc_pkg.sv``: the
+decoded fields of the interface specification, and ``slot`` (0 or 1). Each
+thread has two slots, so at most two descriptors of a thread are started and
+not complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``ld_desc_valid``, ``ld_desc_ready``, ``ld_desc``
+     - ``thread_seq`` to ``agu_load``
+     - start a load descriptor
+   * - ``ld_issued_valid``, ``ld_issued_thread``, ``ld_issued_slot``
+     - ``agu_load`` to ``thread_seq`` and ``txn_tracker``
+     - every read of that descriptor has been accepted
+   * - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr``, ``rd_req_entry``
+     - ``agu_load`` to ``req_arb``
+     - one read request and its tracker entry
+   * - ``ld_done_valid``, ``ld_done_thread``, ``ld_done_slot``
+     - ``txn_tracker`` to ``thread_seq``
+     - the load is issued and its last beat is in the SRAM
+   * - ``st_desc_valid``, ``st_desc_ready``, ``st_desc``
+     - ``thread_seq`` to ``agu_store``
+     - start a store descriptor
+   * - ``st_issued_valid``, ``st_issued_thread``, ``st_issued_slot``
+     - ``agu_store`` to ``thread_seq``
+     - every drain command of that descriptor is out
+   * - ``wr_beat_valid``, ``wr_beat_ready``, ``wr_beat_*``
+     - ``store_stage`` to ``req_arb``
+     - one write beat with address, mask, data, thread, slot and last
+   * - ``st_done_valid``, ``st_done_thread``, ``st_done_slot``
+     - ``req_arb`` to ``thread_seq``
+     - the last write beat of that store has left the port
+   * - ``push_valid``, ``push_ready``, ``push_desc``
+     - ``reg_port`` to ``thread_seq``
+     - a submitted descriptor. ``push_ready`` is low while its thread is full
+   * - ``status_thread``, ``status_value``
+     - ``thread_seq`` to ``reg_port``
+     - THREAD_STATUS of one thread
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domains
+   * - ``core_clk``
+     - network port, tracker, staging, sequencer, address generators,
+       crossbars, SRAM core side, MBIST
+   * - ``fab_clk``
+     - register port front end, fabric ports, SRAM fabric side
+   * - ``jtag_tck``
+     - TAP controller and its data registers
+
+Every crossing uses a ``sync_cell`` (two flops), or a four-phase
+request/acknowledge handshake whose data is held stable while the request is
+high. The register port's core accesses use the handshake, so a reset of
+either side returns it to idle without replaying a transfer: the side in reset
+drops its request or acknowledge, and a new request starts only after the
+acknowledge has been seen low.
+
+Each domain's reset is taken through a ``reset_sync`` in that domain. Its
+output is asserted and released synchronously, two edges after the port
+changes, so no flop that stays live sees a reset arrive in the middle of a
+cycle. In ``test_mode`` the output follows the port directly. ASAP7 scan flops
+have no asynchronous clear, so all flops but the TAP's use a synchronous reset.
+The TAP controller, instruction register and MBIST mode bit use
+``DFFASRHQNx1_ASAP7_75t_R`` and are cleared asynchronously by ``jtag_trst_n``,
+so they are safe with ``jtag_tck`` stopped.
+
+The core functional reset is the OR of ``core_rst_n`` low, ``noc_rst_n`` low
+and MBIST mode, each synchronized into ``core_clk``. The link state (credit
+counters and tags in flight in ``noc_port``) uses ``noc_rst_n`` alone. The
+fabric functional reset is ``fab_rst_n`` low or MBIST mode synchronized into
+``fab_clk``.
+
+Read data of a load SRAM feeds the fabric read port (``fab_clk``) and the BIST
+comparator (``core_clk``). Each path passes a gate opened by the MBIST flag
+synchronized into its own clock, the comparator by the flag and the fabric port
+by its inverse, so in every mode one of them is held by case analysis and the
+SRAM read data forms no unsynchronized crossing. Store SRAM read data goes the
+same way (``core_clk`` in both uses).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - wrapper
+     - count
+     - clocks
+   * - quadrant load buffer
+     - ``fakeregfile_128x64``
+     - ``sram_2p_128x64``
+     - 4 a partition
+     - write ``core_clk``, read ``fab_clk``
+   * - quadrant store buffer
+     - ``fakeregfile_128x64``
+     - ``sram_2p_128x64``
+     - 4 a partition
+     - write ``fab_clk``, read ``core_clk``
+   * - transaction tracker
+     - ``fakeregfile_128x64``
+     - ``sram_2p_128x64``
+     - 1
+     - both ``core_clk``
+   * - descriptor queues
+     - ``fakeram_256x128``
+     - ``sram_1p_256x128``
+     - 1
+     - ``core_clk``
+   * - store staging
+     - ``fakeram7_64x256``
+     - ``sram_1p_64x256``
+     - 2
+     - ``core_clk``
+
+The staging SRAMs are used as one 64 x 512 memory: data in the first, and
+address, mask, thread, slot and last in the low bits of the second. A beat
+goes straight to the port when the staging is empty and a write credit is in
+hand, and into the staging otherwise.

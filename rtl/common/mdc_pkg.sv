@@ -1,0 +1,40 @@
+// Blackcap-MDC shared types
+package mdc_pkg;
+
+  localparam int THREADS = 16;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int TAGS = 128;
+  localparam int CHUNK_BYTES = 32;
+  localparam int BUFFER_BYTES = 4096;
+  localparam int STAGE_DEPTH = 64;
+  localparam int MACROS = 36;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4D44_4301;
+
+  // Decoded descriptor
+  typedef struct packed {
+    logic [39:0] mem_addr;
+    logic [11:0] buf_offset;
+    logic [1:0]  quadrant;
+    logic        store;
+    logic [3:0]  thread;
+    logic [12:0] row_len;
+    logic [12:0] row_count;
+    logic [19:0] mem_stride;
+    logic [11:0] buf_pitch;
+    logic        slot;
+  } desc_t;
+
+  // Tracker entry of one read
+  typedef struct packed {
+    logic [27:0] unused;
+    logic        slot;
+    logic [3:0]  thread;
+    logic [2:0]  stride_log2;
+    logic [2:0]  row_log2;
+    logic [5:0]  length;
+    logic [4:0]  src_start;
+    logic [11:0] buf_start;
+    logic [1:0]  quadrant;
+  } entry_t;
+
+endpackage
