@@ -197,6 +197,11 @@ each partition and are ORed at the top (a partition drives 0 when not valid).
      - in, out
      - 12
      - scan chains
+   * - ``bist_rst_n``
+     - in
+     - 1
+     - core reset without the MBIST term, for the BIST result registers,
+       which are kept through leaving MBIST mode
    * - ``bist_mode``
      - in
      - 1

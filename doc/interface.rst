@@ -251,9 +251,9 @@ buffer of quadrant N. The write port writes its store buffer.
 
 A read accepted at rising edge t returns its data with ``fab_qN_rd_valid``
 high in the cycle after edge t+2 (two cycles of latency), one result for every
-accepted read, in order. A write accepted at edge t is in the buffer at edge
-t+2, so a read accepted at edge t+2 or later, or a store descriptor submitted
-after the write was accepted, sees it.
+accepted read, in order. A write accepted at edge t is in the store buffer by
+edge t+2, so a store descriptor whose DESC3 write is accepted after that sees
+it.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -650,7 +650,7 @@ read back, then the same with the inverse masks. A macro fails when any read
 differs from the expected word.
 
 The done bit and fail bits are kept until the next MBIST_RUN, through leaving
-MBIST mode. Done rises within 20,000 core_clk cycles after Update-IR of
+MBIST mode, and are cleared by ``core_rst_n`` or ``noc_rst_n``. Done rises within 20,000 core_clk cycles after Update-IR of
 MBIST_RUN. Leaving MBIST mode acts as a core and fabric reset.
 
 .. list-table::
