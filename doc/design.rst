@@ -431,3 +431,75 @@ The staging SRAMs are used as one 64 x 512 memory: data in the first, and
 address, mask, thread, slot and last in the low bits of the second. A beat
 goes straight to the port when the staging is empty and a write credit is in
 hand, and into the staging otherwise.
+
+Floorplan
+---------
+
+The partition is a portrait rectangle, 1.2 high to 1 wide, at 46%
+utilization (cells, taps and macros over the core). Its size follows from the
+plan of 26,000 cells: about 3,000 scan flops at 0.36 um2
+(``SDFHx1_ASAP7_75t_R``), 23,000 other cells at about 0.09 um2, and eight
+macros of 8.36 x 33.6 um (2,247 um2) give about 5,400 um2, so the core is about
+11,700 um2, or 99 x 119 um. The first synthesis sets the final figure, which
+the flow computes from the netlist. The fabric ports lie on the outer long
+edge and the spine ports (``ld_*``, ``st_*``, ``bist_*``, clocks and resets)
+on the inner long edge. The four load SRAMs stand in a row along the north
+edge and the four store SRAMs along the south edge, in pairs that face their
+pin edges toward a shared channel. The load crossbar lies between the spine
+pins and the load row, and the store crossbar between the store row and the
+spine pins. Signals use M1 to M6, and the supply pins are M6 straps.
+
+The top is a square of about 260 um. The partitions stand two on each side of
+a vertical spine 52 um wide, with a 12 um channel between the upper and lower
+ones and 2 um at the die edge. The upper-left copy is R0, the upper-right MY,
+the lower-left MX and the lower-right R180, so every outer edge faces the die
+edge. The network port takes the north edge of the spine, and the register
+port, TAP, resets and clocks its south edge. Each quadrant's fabric ports go
+to the die edge beside it, and scan ports to the die edge nearest their
+chains. The tracker sits at the north end of the spine beside the port
+registers, the two staging SRAMs stack in the middle (about y 84 to 178,
+facing the channel and the quadrants' store rows), and the queue SRAM sits at
+the south end beside the register port, MBIST controller and TAP. This leaves
+logic room in front of each quadrant's spine pins, which lie between its two
+SRAM rows. The SRAMs' pin edges face the logic. Signals use M1 to M7. M8 and
+M9 carry only supply, fed from bumps on a 50 um pitch (5 x 5, alternating VDD
+and VSS), with the feed points across each bump's pad.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top
+     - partition
+   * - planned cells (ceiling of the limits)
+     - 17,000 (34,000)
+     - 26,000 (52,000)
+   * - static IR drop at the workload's power
+     - 2.1%
+     - 0.3%
+   * - SLVT share of cells
+     - at most 32%
+     - at most 32%
+
+The drop limit of 3% holds at 1.25 times peak power. The workload run is the
+peak case (full-rate load and store streams in all quadrants with every fabric
+port busy), so the limit at the workload's power is 3% / 1.25 = 2.4%. The
+levels' drops add, so the top takes 2.1% and each partition 0.3%. The SRAMs
+count 1.8 mW (128 x 64), 3.0 mW (256 x 128) and 4.0 mW (64 x 256).
+
+At the network port 609 ps of the 937 ps period lie outside the block, and
+the setup uncertainty takes 28 ps, which leaves 300 ps for the clock-to-output
+of a port register and its wire, or for the wire and setup of an input
+register. Port delays count from the mean clock arrival at the port
+registers, so the clock insertion delay is not part of this budget. Every
+network input is captured by a flop and every network output comes from a
+flop, both within about 20 um of the pin.
+
+Every partition input is registered at the partition's inner edge, and every
+output comes from a flop. The top drives ``ld_*`` and ``st_cmd_*`` from spine
+flops and captures ``st_out_*`` in a flop, so each boundary path is one flop
+to flop transfer split between the levels. The partition's port budgets are
+derived from this in its own constraints.

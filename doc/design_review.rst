@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it.
+Each finding below has the case that failed, its severity, the fix that the
+design now carries, and the bench run or layout run that covers it. Bench runs
+are named by their plusargs (``test=NAME``), as listed in the design
+description (``design.json``).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Quadrant 0 loads 4 KB while quadrant 1 stores 4 KB. With one request
+       beat a cycle shared round robin, the load takes about 255 cycles and
+       the store runs at half rate.
+     - high
+     - A request beat carries a read half and a write half side by side,
+       each with its own valid and credit counter.
+     - ``test=workload`` (both streams near one beat a cycle)
+   * - O2
+     - A 4 KB load from 0x1005 to buffer offset 0 needs SRAM 3 at rows 0 and
+       1 in one cycle. Out-of-order responses prevent pairing the halves.
+     - high
+     - A load beat may span two buffer rows only where no SRAM needs both.
+       Otherwise the request is split at the buffer row boundary. Rates are
+       stated in the interface specification.
+     - ``test=unaligned_loads`` (every offset modulo 8, data and beat count)
+   * - O3
+     - A 4 KB store from buffer offset 0 to 0x2005 split at row boundaries
+       doubles the write beats.
+     - high
+     - The drain reads rows in order and keeps the previous row in a carry
+       register, so a store takes one beat per memory chunk.
+     - ``test=unaligned_stores`` (bytes, masks and beat count)
+   * - O4
+     - Thread 5 queues a 4 KB load and then a 64 B load to the same buffer
+       bytes. Out-of-order responses leave the older data in the buffer.
+     - medium
+     - A descriptor starts when the previous one of its thread has issued
+       everything, and waits for it to complete when either is a store or
+       both are loads into overlapping bytes of one quadrant.
+     - ``test=ordering``
+   * - O5
+     - Two back-to-back 4 KB stores leave the staging empty for 4 to 6
+       cycles at each descriptor boundary.
+     - medium
+     - The store address generator takes the next descriptor while the
+       previous one drains.
+     - ``test=workload`` (store beats per cycle across boundaries)
+   * - L1
+     - Read tag 17 is in flight when ``core_rst_n`` pulses. The tag is
+       reissued, and the old response steers 32 wrong bytes.
+     - high
+     - Credits and tags in flight are link state on ``noc_rst_n``. After a
+       core reset the tags in flight stay out of the pool until their
+       responses arrive, which are dropped with their credits returned.
+     - ``test=resets``, the message model in the protocol models
+   * - L2
+     - ``fab_rst_n`` alone resets the write pointer of a fabric-to-core FIFO.
+       The core sees a multi-bit Gray change and queues a descriptor never
+       written.
+     - high
+     - The register port reaches the core through a four-phase handshake,
+       not a FIFO. A side in reset drops its request or acknowledge, and a
+       new request starts only after the acknowledge is seen low. The
+       register port acknowledges core accesses only while the core is
+       ready.
+     - ``test=resets`` (fabric reset and core reset alone, first access
+       right after each)
+   * - L3
+     - ``MBIST_RUN`` is loaded with 60 reads outstanding. Responses read
+       March data from the tracker.
+     - high
+     - MBIST mode holds the core and fabric logic in reset and every port
+       refuses. Leaving it acts as a core and fabric reset and keeps the link
+       state.
+     - ``test=mbist``
+   * - L4
+     - At power-up ``jtag_trst_n`` is low with TCK stopped. Synchronously
+       reset TAP flops keep their power-up values.
+     - high
+     - The TAP controller, instruction register and MBIST mode bit are
+       cleared asynchronously by ``jtag_trst_n``.
+     - ``test=tap``, the four-state reset simulation
+   * - L5
+     - Load SRAM read data feeds the fabric port (``fab_clk``) and the BIST
+       comparator (``core_clk``), an unsynchronized crossing in one mode or
+       the other.
+     - medium
+     - Each path is gated by the MBIST flag synchronized into its own clock,
+       with case analysis in every mode.
+     - sign-off crossings and constrained checks in all four modes
+   * - B1
+     - The two staging SRAMs and the tracker cannot sit side by side in the
+       52 um spine, and stacked at the north end they face the upper
+       quadrants' spine pins.
+     - high
+     - Tracker at the north end, staging SRAMs stacked in the middle, queue
+       SRAM at the south end.
+     - placed top with its congestion map
+   * - B2
+     - With one feed point per bump the top's drop scales to about 2.1%,
+       over a 1.9% share.
+     - medium
+     - The drop is shared 2.1% top and 0.3% partition, feed points lie
+       across each bump's pad, and M8 and M9 carry wide straps.
+     - static IR estimate on the first placed top, sign-off ``ir`` at both
+       levels
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tag 5 is in the network when ``noc_rst_n`` clears the tags in
+       flight. After release tag 5 is reused, and the old response fills the
+       new load's bytes.
+     - high
+     - The interface specification makes it an integration rule that
+       ``noc_rst_n`` is asserted only when no read from this stop is left in
+       the network. The block cannot tell old from new responses after a
+       link reset.
+     - ``test=resets`` (the bench's router stop obeys the rule), the message
+       model's counterexample without the rule
+   * - R2
+     - ``core_rst_n`` falls just before a clock edge. A flop with a
+       synchronous reset taken straight from the port settles late, and the
+       live link state sees a read that never left, losing a tag and a
+       credit.
+     - high
+     - ``reset_sync`` synchronizes assertion as well as release, so every
+       flop that uses a synchronous reset sees it change only after a clock
+       edge. Only the TAP uses an asynchronous clear.
+     - ``test=resets``, sign-off crossings (reset scheme)
+   * - R3
+     - The network output budget of 300 ps seems to leave no room for the
+       clock insertion delay from the south edge.
+     - medium
+     - Port budgets are measured from the mean clock arrival at the port
+       registers, so the insertion delay is not part of the 300 ps. The
+       integration notes give the insertion delay that the router stop's
+       clock must match, and the port registers are held to 30 ps of skew.
+     - sign-off ``clocks`` (port skew) and ``slack`` on ``noc_*``
+   * - R4
+     - A write-mask bit stuck enabled passes March C-, because every March
+       write enables all bits.
+     - high
+     - The MBIST of the 32 quadrant SRAMs adds a mask test: background,
+       complement under alternating masks, read, then the inverse masks.
+     - ``test=mbist``
+   * - R5
+     - Rows of one load overlap in the buffer (row length 64, pitch 32). The
+       final bytes depend on the response order.
+     - medium
+     - The interface specification declares the overlapping bytes free
+       (either row's data), and the reference model accepts either.
+     - ``test=strided``
+   * - R6
+     - With two-byte lanes, a load from memory byte 1 to buffer offset 0
+       cannot shift data by one byte.
+     - high
+     - ``LANE_BYTES`` stays 1 (32 byte lanes). The value 2 is not offered.
+     - ``test=unaligned_loads``
+
+Findings of the design work
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A store beat needs 256 data bits and 67 bits of address and mask, but
+       the staging macros have 256 bits and no write mask.
+     - medium
+     - The two staging SRAMs form one 64 x 512 memory, data in one and the
+       header in the other.
+     - ``test=credits`` (write credits starved, staging filled and drained)
+   * - D2
+     - A single-port staging SRAM cannot take a beat and give one in the
+       same cycle, which halves the store rate.
+     - high
+     - A beat goes straight to the port when the staging is empty and a
+       credit is in hand.
+     - ``test=workload``, ``test=credits``
+   * - D3
+     - MBIST mode asserts the core reset, which would clear the BIST results
+       that must be read after leaving the mode.
+     - medium
+     - The BIST result registers use a reset without the MBIST term
+       (``bist_rst_n`` at the partition).
+     - ``test=mbist`` (status read after leaving MBIST)
