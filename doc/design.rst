@@ -95,8 +95,8 @@ offered. The first synthesis records the cell count at the value 1.
 Response pipeline
 -----------------
 
-A response beat reaches its SRAM at the seventh edge, counting the edge that
-captures it at the port pins as the first. The path never stalls, so a credit
+A response beat reaches its SRAM at the eighth edge, counting the edge that
+captures it at the port pins as the first, which is the limit. The path never stalls, so a credit
 is returned for every beat as it is captured.
 
 .. list-table::
@@ -123,13 +123,19 @@ is returned for every beat as it is captured.
      - partition input register at its inner edge
    * - 6
      - ``load_xbar``
-     - lane select, crossbar and mask expansion into the SRAM input
-       registers, behind the BIST multiplexer
+     - rotation to the first source byte and gather of packed rows
    * - 7
+     - ``load_xbar``
+     - placement at the buffer lanes and mask expansion into the SRAM input
+       registers, behind the BIST multiplexer
+   * - 8
      - SRAM
      - write
 
-The tracker counts the beat as retired for its thread and slot at edge 7,
+The crossbar takes two edges because its rotation, gather and placement
+together missed the core_clk period by 63 ps in a trial synthesis of the
+partition. The tracker counts the beat as retired for its thread and slot at
+edge 8,
 through a delay line in ``txn_tracker``, so a load completes only after its
 last byte is in the SRAM.
 
@@ -303,7 +309,7 @@ the carry row and 32 to 63 the row read last.
 Core-domain interfaces between top units
 ----------------------------------------
 
-A descriptor travels as the bundle ``desc_t`` in ``rtl/mdc_pkg.sv``: the
+A descriptor travels as the bundle ``desc_t`` in ``rtl/common/mdc_pkg.sv``: the
 decoded fields of the interface specification, and ``slot`` (0 or 1). Each
 thread has two slots, so at most two descriptors of a thread are started and
 not complete.

@@ -495,8 +495,8 @@ With credits and tags available and the memory answering at full rate, an
 aligned 4 KB load takes exactly 128 response beats, one per core cycle, and
 the figure ``fill_4k_cycles`` (core cycles from the first to the last response
 beat, inclusive) is 128. A response beat is written into its buffer SRAM at
-the seventh rising edge of ``core_clk`` counting the edge that captures it at
-the port as the first (the limit is eight).
+the eighth rising edge of ``core_clk``, counting the edge that captures it at
+the port as the first. Eight is the limit.
 
 Descriptors, threads and completion
 -----------------------------------
