@@ -408,8 +408,9 @@ acknowledged once the descriptor is in its thread queue. Registers marked
 are acknowledged only while the core is ready, which takes some fab_clk cycles
 for each access, and they wait while the core is in reset or MBIST mode. The
 other registers are acknowledged two fab_clk edges after ``reg_req`` is
-sampled high. ``reg_req`` may stay high after ``reg_ack`` to start the next
-access. Its inputs are then sampled again at the edge after ``reg_ack``.
+sampled high. The port ignores ``reg_req`` at the edge that ends the cycle in
+which ``reg_ack`` is high, so a registered master can lower it there. A
+``reg_req`` that is still high at the next edge starts the next access.
 
 Network link
 ------------

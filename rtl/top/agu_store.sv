@@ -171,7 +171,7 @@ module agu_store
     if (!rst_n) begin
       st_cmd_valid <= '0;
     end else begin
-      st_cmd_valid <= {3'b000, issue} << piece_quadrant;
+      st_cmd_valid <= issue ? 4'b0001 << piece_quadrant : 4'b0000;
     end
   end
 

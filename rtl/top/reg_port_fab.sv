@@ -31,7 +31,7 @@ module reg_port_fab
   localparam logic [5:0] ADDR_ID = 6'h05;
   localparam logic [5:0] ADDR_LINK_STATUS = 6'h06;
 
-  typedef enum logic [2:0] {IDLE, DECODE, LOCAL, CORE_WAIT, CORE_REQUEST} state_t;
+  typedef enum logic [2:0] {IDLE, DECODE, LOCAL, CORE_WAIT, CORE_REQUEST, ACKED} state_t;
 
   state_t      state;
   logic        access_write;
@@ -129,6 +129,11 @@ module reg_port_fab
           end else begin
             reg_rdata <= local_data;
           end
+          state <= ACKED;
+        end
+        ACKED: begin
+          // Skip the edge that ends the acknowledge cycle, because a
+          // registered master still holds reg_req there.
           state <= IDLE;
         end
         CORE_WAIT: begin
@@ -148,7 +153,7 @@ module reg_port_fab
             end else begin
               reg_rdata <= response_data;
             end
-            state <= IDLE;
+            state <= ACKED;
           end
         end
       endcase

@@ -60,7 +60,7 @@ module rsp_steer
     if (!rst_n) begin
       decode_valid <= '0;
     end else begin
-      decode_valid <= {3'b000, read_valid} << lookup_entry.quadrant;
+      decode_valid <= read_valid ? 4'b0001 << lookup_entry.quadrant : 4'b0000;
     end
   end
 
