@@ -86,11 +86,13 @@ its own behavioural models in ``rtl/models/`` with the pins of the LEF.
 Lane width
 ~~~~~~~~~~
 
-``LANE_BYTES`` is a parameter of ``mdc_quadrant`` with the value 1 (32 byte
-lanes). Every destination lane selects any source byte, so unaligned transfers
-need no extra stage. The value 2 (16 two-byte lanes) cannot move data between
-odd and even byte addresses without an added byte rotate stage, so it is not
-offered. The first synthesis records the cell count at the value 1.
+The crossbars have 32 byte lanes (``LANE_BYTES`` = 1). Every destination lane
+selects any source byte, so unaligned transfers need no extra stage. Sixteen
+two-byte lanes (``LANE_BYTES`` = 2) cannot move data between odd and even byte
+addresses without an added byte rotate stage, and they would move the
+partition further from its planned size, so the RTL builds byte lanes only.
+The first synthesis gave 17,179 cells for the partition with byte lanes,
+against the plan of 26,000.
 
 Response pipeline
 -----------------

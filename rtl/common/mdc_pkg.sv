@@ -2,12 +2,7 @@
 package mdc_pkg;
 
   localparam int THREADS = 16;
-  localparam int QUEUE_DEPTH = 16;
-  localparam int TAGS = 128;
-  localparam int CHUNK_BYTES = 32;
-  localparam int BUFFER_BYTES = 4096;
-  localparam int STAGE_DEPTH = 64;
-  localparam int MACROS = 36;
+
   localparam logic [31:0] IDCODE_VALUE = 32'h4D44_4301;
 
   // Decoded descriptor

@@ -1,7 +1,5 @@
 // Quadrant partition
-module mdc_quadrant #(
-  parameter int LANE_BYTES = 1
-) (
+module mdc_quadrant (
   input  logic          core_clk,
   input  logic          fab_clk,
   input  logic          core_rst_n,
@@ -48,11 +46,6 @@ module mdc_quadrant #(
   input  logic [63:0]   fab_wr_data,
   input  logic [7:0]    fab_wr_mask
 );
-
-  // Two-byte lanes would need a byte rotate stage for odd offsets.
-  if (LANE_BYTES != 1) begin : g_lane_bytes_check
-    $error("mdc_quadrant supports LANE_BYTES = 1 only");
-  end
 
   logic        core_rst_sync_n;
   logic        fab_rst_sync_n;
