@@ -1,0 +1,17 @@
+# mdc_quadrant crossings
+
+# Bound core_rst_n, bist_rst_n and bist_mode by a core_clk period, the
+# fastest clock of their synchronizers. In test mode the resets pass their
+# synchronizers, and the bound holds on those paths too.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n bist_rst_n bist_mode}]
+# Bound fab_rst_n by a fab_clk period, the clock of its synchronizer
+set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]
+# Leave hold out on the asynchronous inputs, whose synchronizers take any
+# arrival
+set_false_path -hold -from [get_ports {core_rst_n bist_rst_n bist_mode fab_rst_n}]
+
+# Keep the MBIST gates on the load SRAM read data as cells of their own, so
+# that the held flags cut the paths at them. Synthesis would otherwise fold
+# each gate into the comparators or the read mux, where the timer no longer
+# sees the held input.
+set_dont_touch [get_nets {load_bist_data* u_fab_rd_port.gated*}]

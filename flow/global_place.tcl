@@ -1,0 +1,65 @@
+# Global placement
+
+source flow/common.tcl
+open_previous $place(modes)
+
+# Buffer the ports. Ports under case analysis are passed over by
+# buffer_ports, so they get theirs one by one.
+buffer_ports -buffer_cell $place(port_buffer)
+foreach name $place(case_ports) {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell $place(port_buffer) -net [$net getName] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Place the cells with timing
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+# Share the scan tie cells by place: one tie cell for each few flops of a
+# bin of the core, standing amid them, within the tie cell's load limit.
+# The one that drove them all goes. The nets are kept whole, as repair
+# would give every load a tie cell of its own.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set bin [ord::microns_to_dbu $scan(tie_bin)]
+set shared [$block findNet scan_tie_low]
+set bins {}
+foreach iterm [$shared getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $scan(tie_cell)} continue
+    lassign [$inst getLocation] x y
+    dict lappend bins [expr {$x / $bin}]_[expr {$y / $bin}] $iterm
+}
+odb::dbInst_destroy [$block findInst scan_tie_low]
+set ties 0
+dict for {key iterms} $bins {
+    for {set first 0} {$first < [llength $iterms]} {incr first $scan(tie_loads)} {
+        set name scan_tie_low_${key}_$first
+        set net [odb::dbNet_create $block $name]
+        set x 0
+        set y 0
+        set group [lrange $iterms $first [expr {$first + $scan(tie_loads) - 1}]]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] flop_x flop_y
+            incr x $flop_x
+            incr y $flop_y
+        }
+        set tie [odb::dbInst_create $block [$db findMaster $scan(tie_cell)] $name]
+        [$tie findITerm $scan(tie_pin)] connect $net
+        $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr ties
+    }
+}
+odb::dbNet_destroy $shared
+puts "result global_place: $ties scan tie cells"
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+report_setup
+save_stage

@@ -1,0 +1,44 @@
+# Power grid
+
+source flow/common.tcl
+open_previous
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails along the rows and straps up to the top supply layer
+define_pdn_grid -name core -voltage_domains CORE -pins $power(pins)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach strap $power(straps) {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+foreach connect $power(connects) {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+        add_pdn_connect -grid core -layers [list $lower $upper]
+    } else {
+        add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+}
+
+# Join each kind of macro to the straps that pass over it
+foreach grid $power(macro_grids) {
+    lassign $grid name masters lower upper cut_pitch
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo $power(macro_halo)
+    if {$cut_pitch eq ""} {
+        add_pdn_connect -grid $name -layers [list $lower $upper]
+    } else {
+        add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+}
+
+pdngen -failed_via_report $build/power.failed_vias
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

@@ -1,0 +1,73 @@
+# Quadrant partition sign-off configuration
+include = "signoff/mdc_quadrant.limits.toml"
+design = "designs/mdc_quadrant.json"
+
+[files]
+synth = "build/quad/synth.v"
+def = "build/quad/final.def"
+gds = "build/quad/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mdc_quadrant/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdc_quadrant/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mdc_quadrant/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mdc_quadrant/mbist.sdc"]
+
+# Port budgets from the top's registered hand-offs
+# The spine flops at the top and the partition's edge registers split one
+# core_clk period. The top takes 40% (375 ps) for its clock-to-output and the
+# wire along the spine, and the partition keeps the rest.
+[[timing.port]]
+name = ["ld_*", "st_cmd_*", "bist_start"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["st_out_*", "bist_done", "bist_fail*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.375]
+
+# The fabric ports run straight to the die edge 2 um away, so the partition
+# takes the top's fabric budget less 50 ps of wire and buffer at the top.
+[[timing.port]]
+name = "fab_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.05]
+output_ns = [0.0, 1.05]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+[power]
+workload = "test=workload"
