@@ -6,7 +6,23 @@ module clock_mux (
   output logic clk_out
 );
 
-  // The select changes only while the logic on both clocks is held in reset.
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // Build the mux from kit cells. A mapped mux can add a consensus term that
+  // keeps both clocks live whatever the select holds, which defeats case
+  // analysis. The select changes only while the logic on both clocks is held
+  // in reset.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (select),
+    .A2 (clk1),
+    .B1 (select_n),
+    .B2 (clk0),
+    .Y  (clk_out)
+  );
 
 endmodule
