@@ -203,7 +203,7 @@ each partition and are ORed at the top (a partition drives 0 when not valid).
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 9
      - scan chains
    * - ``bist_rst_n``
      - in

@@ -76,7 +76,7 @@ Test
 
 Scan uses 64 chains (``scan_in`` and ``scan_out``), shifted with
 ``test_mode`` and ``scan_en`` high at up to 100 MHz on every clock. Chains
-0 to 47 lie in the quadrants, 12 each, and chains 48 to 63 hold the top's own
+0 to 35 lie in the quadrants, 9 each, and chains 36 to 63 hold the top's own
 flops. The TAP and the reset synchronizers are on no chain.
 
 MBIST runs from the TAP. Load MBIST_RUN into the instruction register, wait at

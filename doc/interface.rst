@@ -673,9 +673,10 @@ MBIST_RUN. Leaving MBIST mode acts as a core and fabric reset.
 Scan
 ----
 
-Scan uses mux-D flops stitched after placement into 64 chains: 12 in each
-quadrant (``scan_in`` and ``scan_out`` bits 12q to 12q+11) and 16 for the
-top's own flops (bits 48 to 63). With ``test_mode`` and ``scan_en`` high, each
-chain shifts one bit per rising edge of its clocks. The TAP and the reset
-synchronizers are not on any chain. In functional use ``scan_out`` is not
-defined.
+Scan uses mux-D flops stitched after placement into 64 chains: 9 in each
+quadrant (``scan_in`` and ``scan_out`` bits 9q to 9q+8) and 28 for the top's
+own flops (bits 36 to 63). The counts give chains of nearly equal length at
+both levels (about 250 flops each, none over 300). With ``test_mode`` and
+``scan_en`` high, each chain shifts one bit per rising edge of its clocks. The
+TAP and the reset synchronizers are not on any chain. In functional use
+``scan_out`` is not defined.

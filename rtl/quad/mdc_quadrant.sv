@@ -8,9 +8,9 @@ module mdc_quadrant (
   input  logic          scan_en,
   // Scan chains are stitched into the placed database
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]   scan_in,
+  input  logic [8:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [11:0]   scan_out,
+  output logic [8:0]    scan_out,
   input  logic          bist_rst_n,
   input  logic          bist_mode,
   input  logic          bist_start,

@@ -598,8 +598,8 @@ module blackcap_mdc
     .fab_rst_n          (fab_func_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:0]),
-    .scan_out           (scan_out[11:0]),
+    .scan_in            (scan_in[8:0]),
+    .scan_out           (scan_out[8:0]),
     .bist_rst_n         (bist_rst_n),
     .bist_mode          (mbist_mode),
     .bist_start         (quad_bist_start),
@@ -643,8 +643,8 @@ module blackcap_mdc
     .fab_rst_n          (fab_func_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:12]),
-    .scan_out           (scan_out[23:12]),
+    .scan_in            (scan_in[17:9]),
+    .scan_out           (scan_out[17:9]),
     .bist_rst_n         (bist_rst_n),
     .bist_mode          (mbist_mode),
     .bist_start         (quad_bist_start),
@@ -688,8 +688,8 @@ module blackcap_mdc
     .fab_rst_n          (fab_func_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[35:24]),
-    .scan_out           (scan_out[35:24]),
+    .scan_in            (scan_in[26:18]),
+    .scan_out           (scan_out[26:18]),
     .bist_rst_n         (bist_rst_n),
     .bist_mode          (mbist_mode),
     .bist_start         (quad_bist_start),
@@ -733,8 +733,8 @@ module blackcap_mdc
     .fab_rst_n          (fab_func_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[47:36]),
-    .scan_out           (scan_out[47:36]),
+    .scan_in            (scan_in[35:27]),
+    .scan_out           (scan_out[35:27]),
     .bist_rst_n         (bist_rst_n),
     .bist_mode          (mbist_mode),
     .bist_start         (quad_bist_start),
@@ -772,6 +772,6 @@ module blackcap_mdc
   );
 
   // Chains of the top's own flops are stitched in the placed database
-  assign scan_out[63:48] = '0;
+  assign scan_out[63:36] = '0;
 
 endmodule
