@@ -8,6 +8,7 @@ SHELL := bash
 BUILD := build
 
 include tools/flow.mk
+include make/checks.mk
 
 quad.design := mdc_quadrant
 top.design := blackcap_mdc

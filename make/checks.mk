@@ -1,0 +1,38 @@
+# Sign-off runs, protocol models and the CI checks
+
+SIGNOFF_JOBS ?= 4
+signoff-run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
+
+.PHONY: bench-quad bench-top mutants-quad mutants-top early-quad early-top
+.PHONY: signoff-quad signoff-top signoff model ci
+
+# Function checks on the sources
+bench-quad:
+	$(call signoff-run,mdc_quadrant) --only lock,design,bench --out $(BUILD)/signoff/bench_quad
+bench-top:
+	$(call signoff-run,blackcap_mdc) --only lock,design,bench --out $(BUILD)/signoff/bench_top
+mutants-quad:
+	$(call signoff-run,mdc_quadrant) --only mutants --out $(BUILD)/signoff/mutants_quad
+mutants-top:
+	$(call signoff-run,blackcap_mdc) --only mutants --out $(BUILD)/signoff/mutants_top
+
+# Constraints and taps before routing
+early-quad: $(BUILD)/quad/detail_place.odb
+	$(call signoff-run,mdc_quadrant) --early $(BUILD)/quad/detail_place.def --out $(BUILD)/signoff/early_quad
+early-top: $(BUILD)/top/synth.v
+	$(call signoff-run,blackcap_mdc) --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early_top
+
+# Whole sign-off, partition first
+signoff-quad:
+	$(call signoff-run,mdc_quadrant)
+signoff-top: signoff-quad
+	$(call signoff-run,blackcap_mdc)
+signoff: signoff-top
+
+# Protocol models, outside CI
+MODEL_BUILD := $(BUILD)/models
+model:
+	MODEL_BUILD=$(MODEL_BUILD) bash scripts/run_models.sh
+
+ci:
+	bash scripts/ci_checks.sh
