@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, named by its record.
+Slack is setup at the slow corner (SS) in the functional mode, on
+``core_clk``, with 5% derates and the uncertainty of the constraints. Until
+the clock tree is built, clocks are ideal and wires are estimated. Area is the
+standard cell area placed in the core (macros and taps aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - partition
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,108
+     - 
+   * - `r02 <r02_partition_placement.rst>`_
+     - partition
+     - detailed placement
+     - -521.9
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 
+   * - `r02 <r02_partition_placement.rst>`_
+     - partition
+     - detailed placement
+     - +54.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,298
+     - 
+   * - `r03 <r03_top_placement.rst>`_
+     - top
+     - detailed placement
+     - -103.3
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 38,003
+     - 
+   * - `r03 <r03_top_placement.rst>`_
+     - top
+     - detailed placement
+     - +89.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,409
+     - 5,434
