@@ -36,3 +36,14 @@ model:
 
 ci:
 	bash scripts/ci_checks.sh
+
+# Layout pictures for the documents, drawn by openroad from a DEF
+picture-lefs = $(CELL_LEFS) $(call macro-lefs,$(1)) $($(1).block_lefs)
+define draw-picture
+PICTURE_LEFS="$(call picture-lefs,$(1))" PICTURE_DEF=$(2) PICTURE_OUT=$(3) PICTURE_RESOLUTION=$(4) \
+QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+endef
+
+.PHONY: picture-quad
+picture-quad: $(BUILD)/quad/detail_place.odb
+	$(call draw-picture,quad,$(BUILD)/quad/detail_place.def,doc/layout_quadrant.png,0.2)
