@@ -457,9 +457,13 @@ pin edges toward a shared channel. The load crossbar lies between the spine
 pins and the load row, and the store crossbar between the store row and the
 spine pins. Signals use M1 to M6, and the supply pins are M6 straps.
 
-The top is a square of about 260 um. The partitions stand two on each side of
-a vertical spine 52 um wide, with a 12 um channel between the upper and lower
-ones and 2 um at the die edge. The upper-left copy is R0, the upper-right MY,
+The top is a square of about 265 um. The partitions stand two on each side of
+a vertical spine 60 um wide, with a 12 um channel between the upper and lower
+ones and 6 um at the die edge. The spine and the edge were first 52 um and
+2 um. Global routing of that floorplan overflowed by 24,272 tracks, because
+2,747 nets had to pass the staging SRAMs on an edge with 2,581 tracks and the
+fabric port buffers crowded the 2 um strips at the die edge. With a 60 um
+spine and a 6 um edge the overflow fell to 184 tracks in the same trial. The upper-left copy is R0, the upper-right MY,
 the lower-left MX and the lower-right R180, so every outer edge faces the die
 edge. The network port takes the north edge of the spine, and the register
 port, TAP, resets and clocks its south edge. Each quadrant's fabric ports go

@@ -213,3 +213,11 @@ Findings of the design work
      - The BIST result registers use a reset without the MBIST term
        (``bist_rst_n`` at the partition).
      - ``test=mbist`` (status read after leaving MBIST)
+   * - D4
+     - The top with a 52 um spine and 2 um at the die edge overflows in
+       global routing by 24,272 tracks, at the staging SRAMs, where 2,747
+       nets cross an edge of 2,581 tracks, and in the strips at the die edge.
+     - high
+     - The spine is 60 um wide and the die edge 6 um, which makes the die
+       about 265 um square.
+     - top global route with its congestion map
