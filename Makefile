@@ -9,9 +9,12 @@ BUILD := build
 
 include tools/flow.mk
 include make/checks.mk
+include make/tests.mk
 
 quad.design := mdc_quadrant
 top.design := blackcap_mdc
+quad.clocks := core_clk fab_clk
+top.clocks := core_clk fab_clk jtag_tck
 
 common.rtl := rtl/common/mdc_pkg.sv $(filter-out %/mdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 quad.rtl := $(common.rtl) $(sort $(wildcard rtl/quad/*.sv))
@@ -23,14 +26,20 @@ top.blackboxes := mdc_quadrant
 top.block_lefs := $(views)/mdc_quadrant.lef
 top.block_libs := $(views)/mdc_quadrant_SS.lib
 
-layout.stages := floorplan scan macros pins tapcell power global_place detail_place
+layout.stages := floorplan scan macros pins tapcell power global_place scan_stitch detail_place \
+    cts global_route detail_route finish
 previous.scan := floorplan
 previous.macros := scan
 previous.pins := macros
 previous.tapcell := pins
 previous.power := tapcell
 previous.global_place := power
-previous.detail_place := global_place
+previous.scan_stitch := global_place
+previous.detail_place := scan_stitch
+previous.cts := detail_place
+previous.global_route := cts
+previous.detail_route := global_route
+previous.finish := detail_route
 
 # Inputs of each stage, by level and stage
 inputs.synth = $($(1).rtl) $(wildcard constraints/$($(1).design)/*.sdc) \
@@ -38,7 +47,7 @@ inputs.synth = $($(1).rtl) $(wildcard constraints/$($(1).design)/*.sdc) \
 inputs.layout = flow/$(2).tcl flow/common.tcl flow/$($(1).design).cfg.tcl tools/flow.mk \
     $(wildcard constraints/$($(1).design)/*.sdc) $($(1).block_libs) $($(1).block_lefs)
 inputs.floorplan = $(call inputs.layout,$(1),floorplan) $(BUILD)/$(1)/synth.v
-inputs.abstract = $(call inputs.layout,$(1),abstract) $(BUILD)/$(1)/detail_place.odb
+inputs.abstract = $(call inputs.layout,$(1),abstract) $(BUILD)/$(1)/finish.odb
 inputs = $(if $(filter synth floorplan abstract,$(2)),$(call inputs.$(2),$(1)), \
     $(call inputs.layout,$(1),$(2)) $(BUILD)/$(1)/$(previous.$(2)).odb)
 
@@ -68,7 +77,7 @@ endef
 $(foreach level,quad top,$(eval $(call synth-rules,$(level))))
 $(foreach level,quad top,$(foreach stage,$(layout.stages),$(eval $(call layout-rules,$(level),$(stage)))))
 
-# Views of the placed partition, one session for each corner
+# Views of the routed partition, one session for each corner
 $(BUILD)/quad/abstract.stamp: $(call inputs,quad,abstract) FORCE
 	$(stamp)
 $(views)/mdc_quadrant.lef $(views)/mdc_quadrant_SS.lib &: $(BUILD)/quad/abstract.stamp
@@ -77,6 +86,21 @@ $(views)/mdc_quadrant_TT.lib: $(BUILD)/quad/abstract.stamp
 	$(call run-layout,quad,mdc_quadrant,abstract,TT)
 $(views)/mdc_quadrant_FF.lib: $(BUILD)/quad/abstract.stamp
 	$(call run-layout,quad,mdc_quadrant,abstract,FF)
+
+# Layout of a routed level, merged with the cells' own layouts
+define gds-rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.odb flow/gds.py
+	$$(call run-gds,$(1),$($(1).design))
+endef
+$(foreach level,quad top,$(eval $(call gds-rules,$(level))))
+
+# Equivalence of the stitched and the final netlist with the RTL
+define eqcheck-rules
+eqcheck-$(1): eqcheck-$(1)-scan_stitch eqcheck-$(1)-finish
+eqcheck-$(1)-%: $(BUILD)/$(1)/%.odb
+	$$(call run-eqcheck,$(1),$($(1).design),$$*)
+endef
+$(foreach level,quad top,$(eval $(call eqcheck-rules,$(level))))
 
 # Setup timing of the placement in every mode
 modes := func shift capture mbist
@@ -87,12 +111,15 @@ timing-$(1)-%: $(BUILD)/$(1)/detail_place.odb
 endef
 $(foreach level,quad top,$(eval $(call timing-rules,$(level))))
 
-.PHONY: synth-quad floorplan-quad place-quad abstract-quad check-quad timing-quad
-.PHONY: synth-top floorplan-top place-top check-top timing-top clean FORCE
+.PHONY: synth-quad floorplan-quad place-quad cts-quad route-quad final-quad abstract-quad check-quad timing-quad
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top check-top timing-top clean FORCE
 
 synth-quad: $(BUILD)/quad/synth.v
 floorplan-quad: $(BUILD)/quad/power.odb
 place-quad: $(BUILD)/quad/detail_place.odb
+cts-quad: $(BUILD)/quad/cts.odb
+route-quad: $(BUILD)/quad/detail_route.odb
+final-quad: $(BUILD)/quad/final.gds
 abstract-quad: $(views)/mdc_quadrant.lef $(foreach corner,SS TT FF,$(views)/mdc_quadrant_$(corner).lib)
 check-quad: $(BUILD)/quad/detail_place.odb
 	$(call run-check,quad,mdc_quadrant,$<)
@@ -100,6 +127,9 @@ check-quad: $(BUILD)/quad/detail_place.odb
 synth-top: $(BUILD)/top/synth.v
 floorplan-top: $(BUILD)/top/power.odb
 place-top: $(BUILD)/top/detail_place.odb
+cts-top: $(BUILD)/top/cts.odb
+route-top: $(BUILD)/top/detail_route.odb
+final-top: $(BUILD)/top/final.gds
 check-top: $(BUILD)/top/detail_place.odb
 	$(call run-check,top,blackcap_mdc,$<)
 
@@ -107,3 +137,30 @@ clean:
 	rm -rf $(BUILD)/quad $(BUILD)/top
 
 FORCE:
+
+# Top only: static IR estimate of the placed top at the typical corner, with
+# each partition drawing the power of its own placement, and pictures of the
+# top's layout
+$(BUILD)/top/block_power.tcl: export FLOW_BLOCK_DB := $(BUILD)/quad/detail_place.odb
+$(BUILD)/top/block_power.tcl: $(BUILD)/quad/detail_place.odb flow/block_power.tcl flow/common.tcl \
+    flow/blackcap_mdc.cfg.tcl tools/flow.mk
+	$(call run-layout,top,blackcap_mdc,block_power,TT)
+
+.PHONY: ir-top picture-top congestion-top
+ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl flow/ir_estimate.tcl
+	$(call run-layout,top,blackcap_mdc,ir_estimate,TT)
+
+picture-top: $(BUILD)/top/finish.odb
+	$(call draw-picture,top,$(BUILD)/top/final.def,doc/layout_top.png,0.6)
+
+# The top's stages also read the wrapper that runs them
+$(foreach stage,$(layout.stages),$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
+
+# The top's layout takes each partition's from the routed partition
+top.block_gds := $(BUILD)/quad/final.gds
+$(BUILD)/top/final.gds: $(top.block_gds)
+
+# Congestion map of the top's last global route, over its placement
+congestion-top: $(BUILD)/top/global_route.congestion
+	python3 flow/congestion_map.py --congestion $< --def $(BUILD)/top/detail_place.def \
+	    --lefs $(call picture-lefs,top) --out $(BUILD)/top/congestion.png

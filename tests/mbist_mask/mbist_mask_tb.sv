@@ -1,4 +1,5 @@
 // Partition MBIST against a macro model
+`timescale 1ns / 1ps
 module mbist_mask_tb;
 
   logic core_clk = 1'b0;
