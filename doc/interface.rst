@@ -403,7 +403,10 @@ are acknowledged and ignored.
        not yet complete (0 to 16)
 
 DESC0 to DESC3 hold their values after a submit. A DESC3 write is
-acknowledged once the descriptor is in its thread queue. Registers marked
+acknowledged once the descriptor is in its thread queue. When a core reset
+comes between the two, the write is acknowledged after the reset and its
+descriptor is discarded with the rest of the queue, so THREAD_STATUS counts it
+neither pending nor complete. Registers marked
 *core* are read from the core domain, and so is a DESC3 write. These accesses
 are acknowledged only while the core is ready, which takes some fab_clk cycles
 for each access, and they wait while the core is in reset or MBIST mode. The
