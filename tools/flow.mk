@@ -83,8 +83,8 @@ grep -E "^result" $(BUILD)/$(1)/timing_$(3).log
 endef
 
 # GDS of a routed level: the final DEF merged by KLayout with the cells' own
-# layouts. The fakeregfile macros have no layout in the platform and stay as
-# their LEF pins.
+# layouts. The fakeregfile macros have no layout in the platform, so their
+# cells stay empty.
 GDS_CELLS := $(foreach vt,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 define run-gds
 $(PYTHON_EXE) flow/gds.py --design $(2) --def $(BUILD)/$(1)/final.def \
