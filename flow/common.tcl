@@ -4,27 +4,60 @@ set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)
 set stage $::env(FLOW_STAGE)
 set platform $::env(FLOW_PLATFORM)
-set stages {floorplan scan macros pins tapcell power global_place detail_place}
+set stages {
+    floorplan scan macros pins tapcell power global_place scan_stitch detail_place
+    cts global_route detail_route finish
+}
 
 source flow/$design.cfg.tcl
 puts "stage $stage: $design"
 
-proc read_libraries {} {
+# Time the stages behind the clock tree on propagated clocks. The constraints
+# then count port budgets from the mean clock arrival.
+if {[lsearch $stages $stage] > [lsearch $stages cts]} { set ::clock_tree_built 1 }
+
+# Libraries of one corner: the run's own corner, or another that the make
+# include names (FLOW_FF_CELL_LIBS, FLOW_FF_MACRO_LIBS)
+proc corner_libraries {corner} {
+    if {$corner eq $::env(FLOW_CORNER)} {
+        return [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS)]
+    }
+    concat $::env(FLOW_${corner}_CELL_LIBS) $::env(FLOW_${corner}_MACRO_LIBS)
+}
+
+proc read_libraries {{corners {}}} {
     foreach lef $::env(FLOW_LEFS) { read_lef $lef }
-    foreach lib [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS)] { read_liberty $lib }
+    if {![llength $corners]} { set corners [list $::env(FLOW_CORNER)] }
+    set done {}
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            if {$lib in $done} continue
+            read_liberty $lib
+            lappend done $lib
+        }
+    }
     set_dont_use $::cells(dont_use)
 }
 
 # Read the constraints of one mode, or of several, each with a scene of its
-# own, so that repair serves them all
-proc read_constraints {{modes func}} {
+# own, so that repair serves them all. With several corners each mode gets a
+# scene for each corner, named mode_corner.
+proc read_constraints {{modes func} {corners {}}} {
     global design platform
-    if {[llength $modes] == 1} {
+    if {[llength $modes] == 1 && [llength $corners] <= 1} {
         read_sdc constraints/$design/$modes.sdc
     } else {
         foreach mode $modes { read_sdc -mode $mode constraints/$design/$mode.sdc }
-        set libraries [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS)]
-        foreach mode $modes { define_scene $mode -mode $mode -liberty $libraries }
+        if {[llength $corners] <= 1} {
+            set libraries [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS)]
+            foreach mode $modes { define_scene $mode -mode $mode -liberty $libraries }
+        } else {
+            foreach mode $modes {
+                foreach corner $corners {
+                    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+                }
+            }
+        }
     }
     source $platform/setRC.tcl
 }
@@ -34,12 +67,23 @@ proc apply_routing_layers {} {
     set_routing_layers -signal $routing(signal) -clock $routing(clock)
 }
 
+# Read the constraints once more into the modes already defined, so that they
+# see the cells and the clock tree added since
+proc read_constraints_again {modes} {
+    global design
+    if {[llength $modes] == 1 && [llength [get_scenes]] == 1} {
+        read_sdc constraints/$design/$modes.sdc
+    } else {
+        foreach mode $modes { read_sdc -mode $mode constraints/$design/$mode.sdc }
+    }
+}
+
 # Open the database that the stage before this one wrote
-proc open_previous {{modes func}} {
+proc open_previous {{modes func} {corners {}}} {
     global build stage stages
-    read_libraries
+    read_libraries $corners
     read_db $build/[lindex $stages [expr {[lsearch $stages $stage] - 1}]].odb
-    read_constraints $modes
+    read_constraints $modes $corners
     apply_routing_layers
 }
 
@@ -47,6 +91,24 @@ proc save_stage {} {
     global build stage
     write_db $build/$stage.odb.part
     file rename -force $build/$stage.odb.part $build/$stage.odb
+}
+
+# Follow a clock net back through gates and buffers to its port
+proc clock_root {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} { set next [$inst findITerm A] }
+        if {$next eq "NULL"} break
+        set net [$next getNet]
+    }
+    return ""
 }
 
 proc microns {dbu} {
@@ -60,21 +122,60 @@ proc report_setup {{name ""}} {
     estimate_parasitics -placement
     report_checks -path_delay max -group_path_count 3 -format end > $build/$name.setup
     report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} >> $build/$name.setup
+    report_slack_summary $name max
+}
+
+# Report setup and hold on the parasitics already in hand, with the paths
+# into NAME.setup and NAME.hold
+proc report_slack {{name ""}} {
+    global build stage
+    if {$name eq ""} { set name $stage }
+    report_checks -path_delay max -group_path_count 3 -format end > $build/$name.setup
+    report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} >> $build/$name.setup
+    report_checks -path_delay min -group_path_count 3 -format end > $build/$name.hold
+    report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} >> $build/$name.hold
+    report_slack_summary $name max
+    report_slack_summary $name min
+}
+
+# Print the worst and total negative slack of each scene and clock
+proc report_slack_summary {name delay} {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
     foreach scene [get_scenes] {
         set scene_name [get_name $scene]
         foreach group [concat [lmap clock [all_clocks] {get_name $clock}] all] {
             set only [expr {$group eq "all" ? {} : [list -path_group $group]}]
-            set paths [find_timing_paths {*}$only -scenes $scene_name -path_delay max -sort_by_slack \
+            set paths [find_timing_paths {*}$only -scenes $scene_name -path_delay $delay -sort_by_slack \
                 -group_path_count 100000 -endpoint_path_count 1]
             if {![llength $paths]} continue
             set worst [get_property [lindex $paths 0] slack]
             set negative 0.0
+            set failing 0
             foreach path $paths {
                 set slack [get_property $path slack]
-                if {$slack < 0} { set negative [expr {$negative + $slack}] }
+                if {$slack < 0} {
+                    set negative [expr {$negative + $slack}]
+                    incr failing
+                }
             }
-            puts [format "result %s setup %s %s: wns %.1f ps, tns %.1f ps, %d ends" \
-                $name $scene_name $group $worst $negative [llength $paths]]
+            puts [format "result %s %s %s %s: wns %.1f ps, tns %.1f ps, %d of %d ends failing" \
+                $name $check $scene_name $group $worst $negative $failing [llength $paths]]
         }
+    }
+}
+
+# Worst slack over all scenes, in ps
+proc worst_slack_of {delay} {
+    set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    get_property [lindex $paths 0] slack
+}
+
+# Report skew and latency of every clock in each scene of the first mode
+proc report_clock_trees {file} {
+    set scenes [lsearch -all -inline [lmap scene [get_scenes] {get_name $scene}] [lindex $::timing(modes) 0]*]
+    foreach scene $scenes {
+        report_clock_skew -scenes $scene >> $file
+        report_clock_latency -scenes $scene >> $file
     }
 }

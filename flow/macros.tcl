@@ -3,8 +3,11 @@
 source flow/common.tcl
 open_previous
 
-# Measure the core
+# Measure the die and the core
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
@@ -22,8 +25,28 @@ proc find_macros {pattern} {
     lsort -dictionary $found
 }
 
+# Step a macro sideways so that its pin edge lies midway between two tracks
+# of the layer that reaches its pins. Left edge in R0 and MX, right edge in MY
+# and R180.
+proc on_pin_grid {name x orientation} {
+    global macros
+    if {![info exists macros(pin_grid)]} { return $x }
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macros(pin_grid)]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set origin [microns $origin]
+    set step [microns $step]
+    set edge $x
+    if {$orientation in {MY R180}} {
+        set edge [expr {$x + [microns [[[$block findInst $name] getMaster] getWidth]]}]
+    }
+    set midway [expr {$origin + (floor(($edge - $origin) / $step) + 0.5) * $step}]
+    expr {$x + $midway - $edge}
+}
+
 proc place {name x y orientation} {
     set inst [[ord::get_db_block] findInst $name]
+    set x [on_pin_grid $name $x $orientation]
     if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
@@ -89,6 +112,41 @@ foreach spot $macros(spots) {
     set width [microns [$master getWidth]]
     set height [microns [$master getHeight]]
     place [lindex $names 0] [expr $x] [expr $y] $orientation
+}
+
+# Take the rows out of the areas that the settings leave to wires, so that
+# no cell, tap or end cap stands there. A soft placement blockage kept only
+# the global placer out, and repair still put its buffers there.
+if {[info exists macros(cleared)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach area $macros(cleared) {
+        lassign [lmap corner $area {expr {round([expr $corner] * $dbu)}}] x0 y0 x1 y1
+        set cut 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+            lassign [$row getOrigin] origin_x origin_y
+            set step [$row getSpacing]
+            set count [$row getSiteCount]
+            set before [expr {max(0, ($x0 - $origin_x) / $step)}]
+            set after [expr {min($count, ($x1 - $origin_x + $step - 1) / $step)}]
+            set name [$row getName]
+            set site [$row getSite]
+            set orient [$row getOrient]
+            set direction [$row getDirection]
+            odb::dbRow_destroy $row
+            if {$before > 0} {
+                odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $before $step
+            }
+            if {$after < $count} {
+                odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $after * $step}] $origin_y \
+                    $orient $direction [expr {$count - $after}] $step
+            }
+            incr cut
+        }
+        puts [format "result macros: %d rows cut from %.3f %.3f to %.3f %.3f" $cut \
+            [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+    }
 }
 
 # Fail on a macro that no setting placed

@@ -33,6 +33,9 @@ set macros(rows) {
     {g_sram*.u_store.u_macro south {R180 MX R180 MX}}
 }
 set macros(channel) 10.0
+# Keep each pin edge midway between two M5 tracks. With a track 5 nm inside
+# the edge, the router reached the pins only across the SRAM's supply pins.
+set macros(pin_grid) M5
 # Step a north row down by the M4 pitch where snapping lifted it
 set macros(step) 0.048
 set macros(spots) {}
@@ -52,10 +55,13 @@ set tapcell(cell) TAPCELL_ASAP7_75t_R
 set tapcell(distance) 25
 set tapcell(halo) 2.0
 
-# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6. The M5
+# straps stand at a third of the M6 pitch: the SRAMs take their supply from
+# M4 stripes across their width, and at 5.4 um each stripe met one or two M5
+# straps, which left 0.76% of drop at the SRAMs against 0.05 mV in the logic.
 set power(pins) {M6}
 set power(straps) {
-    {M5 0.12 0.072 5.4 0.3}
+    {M5 0.12 0.072 1.8 0.3}
     {M6 0.288 0.096 5.4 0.513}
 }
 set power(connects) {
@@ -75,3 +81,64 @@ set place(case_ports) {test_mode scan_en}
 set place(density) 0.6
 set place(seed) 1
 set place(repair_timing) 0
+
+# Scan stitch: chains by clock domain and then by place, with a lockup latch
+# where a chain passes from one clock to the next. Synchronizers stay off the
+# chains, since a scan path out of a first stage would break the synchronizer.
+set scan(chains) 9
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(enable_port) scan_en
+set scan(flops) SDFH*
+set scan(clocks) {core_clk fab_clk}
+set scan(exclude) {
+    u_core_rst_sync.* u_fab_rst_sync.* u_bist_rst_sync.*
+    u_bist_core_sync.* u_bist_fab_sync.*
+}
+set scan(lockup_cell) DLLx1_ASAP7_75t_R
+set scan(port_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_buffer) BUFx8_ASAP7_75t_R
+set scan(strip) 5.0
+set scan(max_length) 300
+set scan(chain_file) flow/chains/mdc_quadrant.chains
+
+# Timing repair from the clock tree on: every mode at the slow and the fast
+# corner
+set timing(modes) {func mbist capture shift}
+set timing(corners) {SS FF}
+set timing(hold_margin) 10.0
+set timing(setup_margin) 0.0
+
+# Clock trees. Clock wires are estimated on M5, where the tree runs. The SRAM
+# clock pins and the clock mux inputs stay off the tree builder, which would
+# put the macros on a tree of their own, and are hung on the register tree
+# afterwards, each through a buffer of its own: the SRAM pins one level above
+# the nearest leaf net, in the place of a leaf buffer, and the mux inputs two
+# levels above, which makes up for the mux and the buffer behind it. Hung
+# straight on the leaf nets, three SRAM pins slowed one leaf to 101 ps of
+# slew at its flops.
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts(root_buffer) BUFx12_ASAP7_75t_R
+set cts(hang) {
+    {g_sram*.u_load.u_macro/wclk 1}
+    {g_sram*.u_store.u_macro/rclk 1}
+    {u_load_rd_clk_mux.u_mux/A2 2}
+    {u_load_rd_clk_mux.u_mux/B2 2}
+    {u_store_wr_clk_mux.u_mux/A2 2}
+    {u_store_wr_clk_mux.u_mux/B2 2}
+}
+set cts(hang_buffer) BUFx8_ASAP7_75t_R
+# Each clock mux drives four SRAM clock pins across the core: it moves to
+# the middle of its pins and gets a buffer there
+set cts(muxes) {u_load_rd_clk_mux.u_mux u_store_wr_clk_mux.u_mux}
+set cts(mux_buffer) BUFx12_ASAP7_75t_R
+
+# Routing
+set route(adjustment) 0.25
+set route(layers) M2-M6
+set route(least_slack) -20.0
+set route(slew_margin) 10
+set route(diode_cell) {}
+set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
+set route(extraction_rules) rcx_patterns.rules

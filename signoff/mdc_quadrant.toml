@@ -46,6 +46,13 @@ modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 1.05]
 output_ns = [0.0, 1.05]
 
+# The scan ports carry nothing outside shift and take the spine budget there
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -68,6 +75,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+to = ["u_bist_core_sync.stage1", "u_bist_fab_sync.stage1"]
+reason = "the MBIST flag passes a two-flop sync_cell into each clock"
+
+# In test mode each reset_sync passes its port straight to the flops, and
+# the tester holds the resets still around every capture
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n", "bist_rst_n"]
+modes = ["capture"]
+reason = "the resets bypass their synchronizers in test mode and change only between captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "bist_rst_n"]
+to = ["u_core_rst_sync.u_sync.stage1", "u_fab_rst_sync.u_sync.stage1", "u_bist_rst_sync.u_sync.stage1"]
+reason = "each reset passes a reset_sync in the clock of the flops it resets"
+
+# A lockup latch holds the last bit of one clock's flops through that
+# clock's low phase, where chain 8 passes between core_clk and fab_clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the core_clk and fab_clk parts of chain 8"
 
 [power]
 workload = "test=workload"

@@ -15,3 +15,14 @@ set_false_path -hold -from [get_ports {core_rst_n bist_rst_n bist_mode fab_rst_n
 # each gate into the comparators or the read mux, where the timer no longer
 # sees the held input.
 set_dont_touch [get_nets {load_bist_data* u_fab_rd_port.gated*}]
+
+# Bound the scan path through each lockup latch by a core_clk period outside
+# shift. The latches pass a chain from core_clk to fab_clk and back, and with
+# scan_en held low the flop behind each takes its functional input, so the
+# path only needs a bound as a crossing. In shift the clocks run alike and
+# the path is timed by its clocks.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {$sdc_mode ne "shift" && [llength $lockups]} {
+    set_max_delay -ignore_clock_latency $core_period -through $lockups
+    set_false_path -hold -through $lockups
+}

@@ -25,16 +25,19 @@ set spine_budget 375.0
 # budget and 50 ps more for the top's port buffer and that wire.
 set fabric_budget 1050.0
 
-# Give the tester 3 ns on every port in shift. The scan ports serve only
-# there, where the clocks are alike, so they go on core_clk.
+# Give the tester 3 ns on every port in shift
 if {$sdc_mode eq "shift"} {
     set spine_budget 3000.0
     set fabric_budget 3000.0
-    set_input_delay {*}$core -max 3000.0 [get_ports scan_in*]
-    set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-    set_output_delay {*}$core -max 3000.0 [get_ports scan_out*]
-    set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 }
+
+# Scan ports. They serve only in shift, where the clocks are alike, so they
+# go on core_clk. In the other modes they carry nothing and take the spine
+# budget, which keeps their paths as short as the other ports'.
+set_input_delay {*}$core -max $spine_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max $spine_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 set spine_inputs [get_ports {ld_* st_cmd_* bist_start}]
 set spine_outputs [get_ports {st_out_* bist_done bist_fail*}]

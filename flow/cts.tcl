@@ -1,0 +1,158 @@
+# Clock trees
+
+source flow/common.tcl
+open_previous $timing(modes) $timing(corners)
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on the layer that the trees take
+set_wire_rc -clock -layer $cts(wire_layer)
+
+# Move each clock mux to the middle of the pins it drives, with a buffer
+foreach name $cts(muxes) {
+    set mux [$block findInst $name]
+    set net [[$mux findITerm Y] getNet]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr loads
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    insert_buffer -net [$net getName] -buffer_cell $cts(mux_buffer) \
+        -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    puts [format "result cts: %s moved to %.1f %.1f, buffered for %d pins" $name [microns $x] [microns $y] $loads]
+}
+detailed_placement
+
+# Take the pins to be hung off their clock nets
+set hung {}
+foreach item $cts(hang) {
+    lassign $item pattern levels
+    set slash [string last / $pattern]
+    set inst_pattern [string range $pattern 0 [expr {$slash - 1}]]
+    set pin [string range $pattern [expr {$slash + 1}] end]
+    foreach inst [$block getInsts] {
+        if {![string match $inst_pattern [$inst getName]]} continue
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend hung [list $iterm [clock_root $net] $levels]
+        $iterm disconnect
+    }
+}
+puts "result cts: [llength $hung] pins taken off the clock nets before the tree"
+
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers)
+
+# Find the leaf nets of a clock's register tree. They are searched below the
+# root through buffers only, so that no macro hangs behind a clock gate.
+proc leaf_nets {root} {
+    set found {}
+    set queue [list [[[ord::get_db_block] findBTerm $root] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
+            if {$pin eq "CLK"} {
+                incr registers
+            } elseif {$pin eq "A" && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$registers} { lappend found $net }
+    }
+    return $found
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    return {0 0}
+}
+
+foreach clock [lsort -unique [lmap item $hung {lindex $item 1}]] {
+    set leaves($clock) [leaf_nets $clock]
+    puts "result cts: $clock has [llength $leaves($clock)] leaf nets"
+}
+
+# Climb some levels up the tree from a net
+proc net_above {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set input [[$iterm getInst] findITerm A]
+                if {$input ne "NULL"} { set net [$input getNet] }
+            }
+        }
+    }
+    return $net
+}
+
+# Hang each pin some levels above the leaf net whose driver stands nearest
+set hang_master [[ord::get_db] findMaster $cts(hang_buffer)]
+set count 0
+foreach item $hung {
+    lassign $item iterm clock levels
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} { lassign [[$iterm getInst] getLocation] pin_x pin_y }
+    set best ""
+    set distance 1e30
+    foreach net $leaves($clock) {
+        lassign [driver_location $net] leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$gap < $distance} {
+            set distance $gap
+            set best $net
+        }
+    }
+    set source [net_above $best $levels]
+
+    # Drive the pin through a buffer of its own beside the tree's driver, so
+    # that the wire to the pin loads no net of the tree
+    set buffer [odb::dbInst_create $block $hang_master clock_hang_$count]
+    set net [odb::dbNet_create $block clock_hang_${count}_out]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [driver_location $source] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "result cts: hung %s/%s on %s through %s, %.1f um from the nearest leaf" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] [$buffer getName] \
+        [microns $distance]]
+}
+detailed_placement
+
+# Time the trees as built, with port budgets from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints_again $timing(modes)
+estimate_parasitics -placement
+report_clock_trees $build/cts_tree.skew
+report_slack cts_tree
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap
+repair_timing -hold -hold_margin $timing(hold_margin)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_trees $build/cts.skew
+report_slack
+report_design_area
+save_stage
