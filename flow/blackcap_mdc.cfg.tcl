@@ -11,10 +11,11 @@ set cells(dont_use) {
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
 set floorplan(block) mdc_quadrant
-set floorplan(edge) 2.0
-set floorplan(spine) 52.0
+set floorplan(edge) 6.0
+set floorplan(spine) 60.0
 set floorplan(channel) 12.0
 set floorplan(core_margin) 1.08
+set floorplan(square) 1
 set routing(signal) M2-M7
 set routing(clock) M4-M7
 set routing(top) M7
@@ -27,41 +28,77 @@ set scan(tie_loads) 16
 
 # Partitions, then the spine SRAMs along the spine's east side with their
 # pin edges (left in R0) toward the spine logic. Positions are Tcl
-# expressions of the core and block outlines.
+# expressions of the die, core and block outlines. The partitions are
+# centred from north to south, so the square die's extra height goes into
+# the north and south margins.
 set macros(rows) {}
 set macros(channel) 0
 set quad_left {$floorplan(edge)}
 set quad_right {$floorplan(edge) + $block_width + $floorplan(spine)}
-set quad_lower {$floorplan(edge)}
-set quad_upper {$floorplan(edge) + $block_height + $floorplan(channel)}
+set quad_lower {($die_height - $floorplan(channel)) / 2 - $block_height}
+set quad_upper {($die_height + $floorplan(channel)) / 2}
 set spine_east {$floorplan(edge) + $block_width + $floorplan(spine) - $macros(halo)}
 set macros(halo) 2.0
+
+# place_macro lifts a macro onto the M4 pitch. Round the upper partitions
+# and the tracker down onto it, so that the lift cannot widen the channel or
+# push the tracker past the core.
+set macros(pitch) 0.048
+set upper_quad {floor(([top_of u_quad2] + $floorplan(channel)) / $macros(pitch)) * $macros(pitch)}
+set north_end {floor(($core_top - $height) / $macros(pitch)) * $macros(pitch)}
+# Stack the SRAMs of the south half with a 4 um gap between them. Abutted,
+# the two staging SRAMs left a spacing violation on M4 at the corner of
+# their pin edges.
 set macros(spots) [list \
-    [list u_quad0 R0 $quad_left $quad_upper] \
-    [list u_quad1 MY $quad_right $quad_upper] \
     [list u_quad2 MX $quad_left $quad_lower] \
     [list u_quad3 R180 $quad_right $quad_lower] \
-    [list u_txn_tracker.u_entries.u_macro R0 "$spine_east - \$width" {$core_top - $height}] \
+    [list u_quad0 R0 $quad_left $upper_quad] \
+    [list u_quad1 MY $quad_right $upper_quad] \
+    [list u_txn_tracker.u_entries.u_macro R0 "$spine_east - \$width" $north_end] \
     [list u_thread_seq.u_queue.u_macro R0 "$spine_east - \$width" {$core_bottom}] \
     [list u_store_stage.u_data.u_macro R0 "$spine_east - \$width" {[top_of u_thread_seq.u_queue.u_macro] + 2 * $macros(halo)}] \
-    [list u_store_stage.u_header.u_macro R0 "$spine_east - \$width" {[top_of u_store_stage.u_data.u_macro]}] \
+    [list u_store_stage.u_header.u_macro R0 "$spine_east - \$width" {[top_of u_store_stage.u_data.u_macro] + 2 * $macros(halo)}] \
+]
+
+# Leave no rows east of the SRAM column in the channel and in the north and
+# south margins. The tracker, the staging SRAMs and the queue close those
+# areas off from the spine but for 2 um gaps at the SRAMs' east edge, so
+# that every cell placed there reaches the spine logic through a gap.
+set east_from {$floorplan(edge) + $block_width + $floorplan(spine)}
+set east_to {$floorplan(edge) + 2 * $block_width + $floorplan(spine)}
+set macros(cleared) [list \
+    [list $east_from {($die_height - $floorplan(channel)) / 2} $east_to $quad_upper] \
+    [list $east_from {($die_height + $floorplan(channel)) / 2 + $block_height} {$die_width} {$die_height}] \
+    [list $east_from 0 {$die_width} $quad_lower] \
 ]
 
 # Pins: the network port on the north edge of the spine, the register port,
 # TAP, resets, clocks and test on its south edge, and each quadrant's fabric
-# ports on the die edge beside it
+# ports on the die edge beside it. A quadrant's scan ports (bits 9q to
+# 9q + 8) join its fabric ports there. The top's own chains follow the core
+# from south to north, so the chains on bits 36 to 49 lie in the south half
+# and take the south edge. Bits 50 to 63 take the north edge beside the
+# network port. The fab_clk flops sit in the middle of chains 62 and 63,
+# which begin and end on the last core_clk flops in the north.
+proc scan_ports {first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+    }
+    return $names
+}
 set spine_from {$floorplan(edge) + $block_width + $macros(halo)}
 set spine_to {$floorplan(edge) + $block_width + $floorplan(spine) - $macros(halo)}
-set upper_from {$floorplan(edge) + $block_height + $floorplan(channel)}
-set upper_to {$floorplan(edge) + 2 * $block_height + $floorplan(channel)}
-set lower_from {$floorplan(edge)}
-set lower_to {$floorplan(edge) + $block_height}
+set upper_from $quad_upper
+set upper_to {($die_height + $floorplan(channel)) / 2 + $block_height}
+set lower_from $quad_lower
+set lower_to {($die_height - $floorplan(channel)) / 2}
 set pins(sides) [list \
-    [list top $spine_from $spine_to {noc_*}] \
-    [list left $upper_from $upper_to {fab_q0_*}] \
-    [list right $upper_from $upper_to {fab_q1_*}] \
-    [list left $lower_from $lower_to {fab_q2_*}] \
-    [list right $lower_from $lower_to {fab_q3_*}] \
+    [list top $spine_from $spine_to [concat {noc_*} [scan_ports 50 63]]] \
+    [list left $upper_from $upper_to [concat {fab_q0_*} [scan_ports 0 8]]] \
+    [list right $upper_from $upper_to [concat {fab_q1_*} [scan_ports 9 17]]] \
+    [list left $lower_from $lower_to [concat {fab_q2_*} [scan_ports 18 26]]] \
+    [list right $lower_from $lower_to [concat {fab_q3_*} [scan_ports 27 35]]] \
     [list bottom $spine_from $spine_to {*}] \
 ]
 set pins(horizontal) {M4 M6}
@@ -75,15 +112,20 @@ set tapcell(distance) 25
 set tapcell(halo) 2.0
 
 # Power grid: rails on M1 and M2, straps on M5 to M7 for the spine, and wide
-# supply-only straps on M8 and M9
+# supply-only straps on M8 and M9. Each rail has an M8 and an M9 strap every
+# 10 um, VSS 2.5 um past each bump centre and VDD 2.5 um before it, so that
+# straps of both rails cross under every pad. The offsets count from the
+# core's edge to the first strap, which is VSS.
 set power(pins) {M9}
-set power(straps) {
-    {M5 0.12 0.072 5.4 0.3}
-    {M6 0.288 0.096 5.4 0.513}
-    {M7 0.544 0.256 10.8 1.0}
-    {M8 1.6 1.0 21.6 2.0}
-    {M9 1.6 1.0 21.6 2.0}
-}
+set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 2.5 - $core_left, 10.0)}
+set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 2.5 - $core_bottom, 10.0)}
+set power(straps) [list \
+    {M5 0.12 0.072 5.4 0.3} \
+    {M6 0.288 0.096 5.4 0.513} \
+    {M7 0.544 0.256 10.8 1.0} \
+    [list M8 2.0 3.0 10.0 $bump_strap_y] \
+    [list M9 2.0 3.0 10.0 $bump_strap_x] \
+]
 set power(connects) {
     {M2 M5 {}}
     {M5 M6 {}}
@@ -97,6 +139,24 @@ set power(macro_grids) {
 }
 set power(macro_halo) {2.0 2.0 2.0 2.0}
 
+# IR estimate at the typical corner, on the placed top. The activity
+# stands for the workload's full-rate streams: random data on the ports
+# toggles every other cycle, and the logic behind them half as often. The
+# SRAMs count at their budget.
+set ir(supply) 0.7
+set ir(limit_pct) 2.1
+set ir(input_activity) 0.5
+set ir(activity) 0.25
+set ir(macro_mw) {fakeregfile_128x64 1.8 fakeram_256x128 3.0 fakeram7_64x256 4.0}
+# Sign-off's resistance for M8 and M9, in kohm per um of a minimum wire
+set ir(layer_resistance) {M8 1.0e-2 M9 1.0e-2}
+# Bumps on a square array centred on the die, alternating VDD and VSS from
+# VDD at the corners. The pads are taken as 16 um across.
+set ir(bumps) 5
+set ir(bump_pitch) 50.0
+set ir(pad) 16.0
+set ir(feed_layers) {M9 M8}
+
 # Placement: repair serves the functional and the MBIST mode, whose BIST
 # paths the functional mode holds off
 set place(modes) {func mbist}
@@ -105,3 +165,64 @@ set place(case_ports) {test_mode scan_en}
 set place(density) 0.6
 set place(seed) 1
 set place(repair_timing) 1
+
+# Scan stitch: 28 chains over the top's own flops on port bits 36 to 63, by
+# clock domain and then by place, with a lockup latch where a chain passes
+# from one clock to the next. The TAP and the reset synchronizers stay off
+# the chains. So do the other synchronizers, so that no chain ends on a
+# first stage.
+set scan(chains) 28
+set scan(first_bit) 36
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(enable_port) scan_en
+set scan(flops) SDFH*
+set scan(clocks) {core_clk fab_clk}
+set scan(exclude) {
+    u_tap_ctrl.*
+    u_core_rst_sync.* u_link_rst_sync.* u_fab_rst_sync.*
+    u_mbist_core_sync.* u_mbist_fab_sync.* u_core_ready_sync.*
+    u_reg_port.u_core.u_request_sync.* u_reg_port.u_fab.u_acknowledge_sync.*
+}
+set scan(lockup_cell) DLLx1_ASAP7_75t_R
+set scan(port_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_buffer) BUFx8_ASAP7_75t_R
+set scan(strip) 5.0
+set scan(max_length) 300
+set scan(chain_file) flow/chains/blackcap_mdc.chains
+
+# Timing repair from the clock tree on: every mode at the slow and the fast
+# corner
+set timing(modes) {func mbist capture shift}
+set timing(corners) {SS FF}
+set timing(hold_margin) 10.0
+set timing(setup_margin) 0.0
+
+# Clock trees. The partitions' clock pins stay on the tree, which balances
+# them by the insertion delay of their views. The spine SRAMs' clock pins
+# stay off the tree builder, which would put them on a macro tree of their
+# own, and are hung on the register tree afterwards. Each hangs one level
+# above a leaf net, so that its own buffer stands in for the leaf's driver.
+# Hung on the leaf nets, the SRAMs were clocked 60 to 70 ps after the
+# registers.
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts(root_buffer) BUFx12_ASAP7_75t_R
+set cts(hang_buffer) BUFx4_ASAP7_75t_R
+set cts(hang) {
+    {u_txn_tracker.u_entries.u_macro/wclk 1}
+    {u_txn_tracker.u_entries.u_macro/rclk 1}
+    {u_thread_seq.u_queue.u_macro/clk 1}
+    {u_store_stage.u_data.u_macro/clk 1}
+    {u_store_stage.u_header.u_macro/clk 1}
+}
+set cts(muxes) {}
+
+# Routing
+set route(adjustment) 0.10
+set route(layers) M2-M7
+set route(least_slack) -20.0
+set route(slew_margin) 10
+set route(diode_cell) {}
+set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
+set route(extraction_rules) rcx_patterns.rules

@@ -57,6 +57,13 @@ proc core_for_blocks {margin site_width row_height} {
     set master [[ord::get_db] findMaster $floorplan(block)]
     set width [expr {2 * $floorplan(edge) + 2 * [microns [$master getWidth]] + $floorplan(spine)}]
     set height [expr {2 * $floorplan(edge) + 2 * [microns [$master getHeight]] + $floorplan(channel)}]
+
+    # Square the die on its longer side. The macro settings centre the
+    # blocks, so the added length goes into the margins at both ends.
+    if {[info exists floorplan(square)] && $floorplan(square)} {
+        set width [expr {max($width, $height)}]
+        set height $width
+    }
     set core_width [expr {floor(($width - 2 * $margin) / $site_width) * $site_width}]
     set core_height [expr {floor(($height - 2 * $margin) / $row_height) * $row_height}]
     list $core_width $core_height $width $height

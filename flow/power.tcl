@@ -12,9 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $power(pins)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Measure the die and the core, which a strap's offset may name
+set block [ord::get_db_block]
+set die_width [microns [[$block getDieArea] dx]]
+set core_left [microns [[$block getCoreArea] xMin]]
+set core_bottom [microns [[$block getCoreArea] yMin]]
 foreach strap $power(straps) {
     lassign $strap layer width spacing pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr $offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 foreach connect $power(connects) {

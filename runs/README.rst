@@ -70,3 +70,33 @@ standard cell area placed in the core (macros and taps aside).
      - not run
      - 36,409
      - 5,434
+   * - `r05 <r05_top_floorplan_ir.rst>`_
+     - top
+     - detailed placement, square die
+     - +69.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,327
+     - 5,528
+   * - `r06 <r06_top_clock_tree_route.rst>`_
+     - top
+     - clock tree
+     - +41.4
+     - 0
+     - +9.6 (FF)
+     - not run
+     - not run
+     - 38,899
+     - 5,779
+   * - `r06 <r06_top_clock_tree_route.rst>`_
+     - top
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 24,272 tracks
+     - not run
+     - 
+     - 

@@ -66,3 +66,17 @@ set_false_path -hold -to $block_inputs
 if {$sdc_mode ne "shift"} {
     set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
 }
+
+# Scan lockup latches
+# Bound the path through each lockup latch by a core_clk period outside
+# shift. The latches pass a chain from core_clk to fab_clk and back, and with
+# scan_en held low the flop behind each takes its functional input, so the
+# path carries no function and only needs a bound as a crossing. The latches
+# exist once the chains are stitched.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {$sdc_mode ne "shift" && [llength $lockups]} {
+    set_max_delay -ignore_clock_latency $core_period -through $lockups
+    # Leave hold out on the same paths, whose clocks are asynchronous outside
+    # shift
+    set_false_path -hold -through $lockups
+}
