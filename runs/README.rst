@@ -70,6 +70,16 @@ standard cell area placed in the core (macros and taps aside).
      - not run
      - 36,409
      - 5,434
+   * - `r04 <r04_partition_route.rst>`_
+     - partition
+     - GDS
+     - +52.7
+     - 0
+     - +6.2
+     - 36 edges one track over, none without free tracks
+     - 0
+     - 22,030
+     - 2,902
    * - `r05 <r05_top_floorplan_ir.rst>`_
      - top
      - detailed placement, square die
