@@ -165,5 +165,54 @@ foreach inst [$block getInsts] {
 check macro_overlaps [expr {![llength $overlaps]}] "[lrange $overlaps 0 5]"
 check macro_keepout [expr {![llength $crowded]}] "cells within $tapcell(halo) um of a macro: [llength $crowded] [lrange $crowded 0 3]"
 
+# Check the top's outline and the channels between its partitions
+set quadrants {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mdc_quadrant"} { lappend quadrants $inst }
+}
+if {[llength $quadrants]} {
+    check die_square [expr {abs($die_width - $die_height) < 0.01}] \
+        [format "die %.3f x %.3f um" $die_width $die_height]
+    set widest 0.0
+    set gaps {}
+    foreach upper $quadrants {
+        set high [$upper getBBox]
+        foreach lower $quadrants {
+            set low [$lower getBBox]
+            if {[$low xMin] != [$high xMin] || [$low yMax] >= [$high yMin]} continue
+            set gap [microns [expr {[$high yMin] - [$low yMax]}]]
+            lappend gaps [format "%s-%s %.3f" [$lower getName] [$upper getName] $gap]
+            set widest [expr {max($widest, $gap)}]
+        }
+    }
+    check channel_width [expr {[llength $gaps] == 2 && $widest <= 12.0}] "channels (at most 12 um): $gaps"
+}
+
+# Check the chain lengths of both levels against the scan targets
+# Every chain of every level must lie within 5% of the longest one and hold at
+# most 300 flops, so the chain files of both levels are read together.
+set lengths {}
+set chain_files [lsort [glob -nocomplain flow/chains/*.chains]]
+foreach path $chain_files {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {[lindex $line 0] eq "chain"} {
+            lappend lengths [list [file rootname [file tail $path]] [lindex $line 1] [lindex $line 4]]
+        }
+    }
+    close $handle
+}
+set own [lsearch -all -inline -index 0 $lengths $design]
+set longest 0
+foreach entry $lengths { set longest [expr {max($longest, [lindex $entry 2])}] }
+set short {}
+foreach entry $lengths {
+    if {[lindex $entry 2] < 0.95 * $longest || [lindex $entry 2] > 300} { lappend short $entry }
+}
+set ports [llength [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*]]
+check chain_balance [expr {[llength $own] > 0 && ![llength $short]}] \
+    "[llength $lengths] chains in [llength $chain_files] files, longest $longest flops, off target: [lrange $short 0 5]"
+check chain_ports [expr {[llength $own] <= $ports}] "$design has [llength $own] chains and $ports scan_out ports"
+
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} { exit 1 }
