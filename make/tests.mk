@@ -9,7 +9,7 @@ test-env = SIM_RTL='$(SIM_RTL)' SIM_NETLIST='$(SIM_NETLIST)'
 NETLIST_STAGE ?= final
 MBIST_STAGE ?= synth
 
-.PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask tests
+.PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
 
 # Four-state reset check of the RTL
 reset-xcheck:
@@ -31,4 +31,8 @@ mbist-netlist:
 mbist-mask:
 	$(test-env) python3 tests/mbist_mask/run.py --out $(TESTS_OUT)/mbist_mask
 
-tests: reset-xcheck mbist-netlist mbist-mask scan-shift-quad scan-shift-top
+# SLVT share of each level's netlist
+vt-share:
+	python3 tests/vt_share/run.py $(BUILD)/quad/$(NETLIST_STAGE).v $(BUILD)/top/$(NETLIST_STAGE).v
+
+tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top
