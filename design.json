@@ -92,6 +92,7 @@
       "+test=unaligned_loads",
       "+test=unaligned_stores",
       "+test=strided",
+      "+test=packed",
       "+test=ordering",
       "+test=credits",
       "+test=resets_core",

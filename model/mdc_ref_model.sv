@@ -213,6 +213,22 @@ package mdc_ref_model;
         end
     endfunction
 
+    // Allow these values on every load buffer byte, alone or besides what it may hold
+    function void allow_buffers(byte unsigned values[$], bit keep);
+      entry_t item;
+      item.wild = 0;
+      item.owner = UNKNOWN;
+      for (int q = 0; q < 4; q++)
+        for (int b = 0; b < 4096; b++) begin
+          if (!keep)
+            load_buffer[q][b] = {};
+          foreach (values[k]) begin
+            item.value = values[k];
+            add_entry(load_buffer[q][b], item);
+          end
+        end
+    endfunction
+
     // Order of effects that the bench can rely on
     function bit precedes(int earlier, int later);
       mdc_desc x;
