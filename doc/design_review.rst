@@ -34,7 +34,8 @@ Findings on the plan
      - A load beat may span two buffer rows only where no SRAM needs both.
        Otherwise the request is split at the buffer row boundary. Rates are
        stated in the interface specification.
-     - ``test=unaligned_loads`` (every offset modulo 8, data and beat count)
+     - ``test=unaligned_loads`` (every offset modulo 8, data and beat count),
+       ``test=packed``
    * - O3
      - A 4 KB store from buffer offset 0 to 0x2005 split at row boundaries
        doubles the write beats.

@@ -27,6 +27,7 @@ check() {
 
 check bench-quad make bench-quad
 check bench-top make bench-top
+check mutants-quad make mutants-quad
 check mutants-top make mutants-top
 check place-quad make place-quad
 check floorplan-quad make check-quad
