@@ -37,13 +37,23 @@ model:
 ci:
 	bash scripts/ci_checks.sh
 
-# Layout pictures for the documents, drawn by openroad from a DEF
+# Layout pictures for the documents, drawn by openroad from a DEF: $(1)
+# level, $(2) DEF, $(3) picture, $(4) um a pixel, $(5) script (flow/picture.tcl
+# unless given)
 picture-lefs = $(CELL_LEFS) $(call macro-lefs,$(1)) $($(1).block_lefs)
 define draw-picture
 PICTURE_LEFS="$(call picture-lefs,$(1))" PICTURE_DEF=$(2) PICTURE_OUT=$(3) PICTURE_RESOLUTION=$(4) \
-QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(or $(5),flow/picture.tcl) > $(BUILD)/$(1)/picture.log 2>&1
 endef
 
 .PHONY: picture-quad
 picture-quad: $(BUILD)/quad/detail_place.odb
 	$(call draw-picture,quad,$(BUILD)/quad/detail_place.def,doc/layout_quadrant.png,0.2)
+
+# Pin orders of the routed levels, committed as hand-off views
+.PHONY: pin-order
+pin-order: $(BUILD)/quad/final.odb $(BUILD)/top/final.odb
+	PINS_LEFS="$(call picture-lefs,quad)" PINS_DEF=$(BUILD)/quad/final.def PINS_OUT=flow/pins/mdc_quadrant.pins \
+	    openroad -no_splash -exit flow/pin_order.tcl
+	PINS_LEFS="$(call picture-lefs,top)" PINS_DEF=$(BUILD)/top/final.def PINS_OUT=flow/pins/blackcap_mdc.pins \
+	    openroad -no_splash -exit flow/pin_order.tcl
