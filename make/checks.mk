@@ -19,7 +19,7 @@ mutants-top:
 # Constraints and taps before routing
 early-quad: $(BUILD)/quad/detail_place.odb
 	$(call signoff-run,mdc_quadrant) --early $(BUILD)/quad/detail_place.def --out $(BUILD)/signoff/early_quad
-early-top: $(BUILD)/top/synth.v
+early-top: $(BUILD)/top/synth.v abstract-quad
 	$(call signoff-run,blackcap_mdc) --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early_top
 
 # Whole sign-off, partition first
