@@ -306,7 +306,10 @@ each partition and are ORed at the top (a partition drives 0 when not valid).
 For a store beat, byte k (k = 0 to ``length`` - 1) comes from window offset
 ``src_start + k`` and goes to chunk offset
 ``dst_start + ((k >> L) << S) + (k & (2^L - 1))``. Window offsets 0 to 31 are
-the carry row and 32 to 63 the row read last.
+the carry row and 32 to 63 the row read last. Chunk offsets and source offsets
+wrap modulo 32. The top issues only L < S <= 4 or L = S = 5, but the partition
+takes any L and S. Where a command with L >= S maps two bytes to one chunk
+offset, that offset carries the OR of the bytes.
 
 Core-domain interfaces between top units
 ----------------------------------------

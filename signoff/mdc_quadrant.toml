@@ -106,3 +106,28 @@ reason = "scan lockup latches between the core_clk and fab_clk parts of chain 8"
 
 [power]
 workload = "test=workload"
+
+# Partition bench over the whole range of the ld_* and st_cmd_* fields, the
+# resets in test mode and the MBIST
+[[extra_bench]]
+top = "mdc_quadrant_tb"
+files = [
+  "rtl/common/mdc_pkg.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/clock_mux.sv",
+  "rtl/common/march_engine.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_1p_256x128.sv",
+  "rtl/common/sram_1p_64x256.sv",
+  "rtl/common/sram_2p_128x64.sv",
+  "rtl/common/sync_cell.sv",
+  "rtl/quad/fab_rd_port.sv",
+  "rtl/quad/fab_wr_port.sv",
+  "rtl/quad/load_xbar.sv",
+  "rtl/quad/mdc_quadrant.sv",
+  "rtl/quad/quad_bist.sv",
+  "rtl/quad/store_xbar.sv",
+  "rtl/models/fakeregfile_128x64.sv",
+  "tb/mdc_quadrant_tb.sv",
+]
+plusargs = ["+test=loads", "+test=stores", "+test=resets", "+test=mbist"]
