@@ -151,10 +151,16 @@ ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl flow/ir_estim
 	$(call run-layout,top,blackcap_mdc,ir_estimate,TT)
 
 picture-top: $(BUILD)/top/finish.odb
-	$(call draw-picture,top,$(BUILD)/top/final.def,doc/layout_top.png,0.6)
+	$(call draw-picture,top,$(BUILD)/top/final.def,doc/layout_top.png,0.6,flow/picture_top.tcl)
+
+# The top mends hold at its input ports on its extracted routes, in a stage
+# between detailed routing and finish
+previous.route_eco := detail_route
+$(eval $(call layout-rules,top,route_eco))
+$(BUILD)/top/finish.stamp: $(BUILD)/top/route_eco.odb
 
 # The top's stages also read the wrapper that runs them
-$(foreach stage,$(layout.stages),$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
+$(foreach stage,$(layout.stages) route_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
 
 # The top's layout takes each partition's from the routed partition
 top.block_gds := $(BUILD)/quad/final.gds

@@ -223,6 +223,14 @@ set route(adjustment) 0.10
 set route(layers) M2-M7
 set route(least_slack) -20.0
 set route(slew_margin) 10
+# Mend hold at the input ports on the extracted wires of the detailed
+# routes, in a stage of its own before finish
+set route(eco) 1
+set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
+# Aim 20 ps over hold at the input ports: with 10 ps in the flow's timing,
+# sign-off's own extraction still found three ends short by up to 6.4 ps
+set route(eco_hold_margin) 20.0
+set route(eco_hold_passes) 4
 set route(diode_cell) {}
 set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
 set route(extraction_rules) rcx_patterns.rules

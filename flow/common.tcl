@@ -10,6 +10,12 @@ set stages {
 }
 
 source flow/$design.cfg.tcl
+
+# Run a routed ECO between detailed routing and finish where the settings
+# ask for it
+if {[info exists route(eco)] && $route(eco)} {
+    set stages [linsert $stages [lsearch $stages finish] route_eco]
+}
 puts "stage $stage: $design"
 
 # Time the stages behind the clock tree on propagated clocks. The constraints

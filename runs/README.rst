@@ -109,4 +109,34 @@ standard cell area placed in the core (macros and taps aside).
      - 24,272 tracks
      - not run
      - 
+     -
+   * - `r07 <r07_top_route.rst>`_
+     - top
+     - global route, stopped after repair
      - 
+     - 
+     - 
+     - route failed
+     - not run
+     - 
+     - 
+   * - `r07 <r07_top_route.rst>`_
+     - top
+     - detailed route
+     - +1.0 (global route)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 1
+     - 
+     - 
+   * - `r07 <r07_top_route.rst>`_
+     - top
+     - final database with routed ECO
+     - +27.9
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 41,348
+     - 5,769.2

@@ -31,6 +31,14 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 }
 
+# Time the scan outputs outside shift against core_clk with no outside delay.
+# There they carry the last flop of each chain and no function, and the
+# specification gives them no budget.
+if {$sdc_mode ne "shift"} {
+    set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+    set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+}
+
 set network_inputs [get_ports {noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag* noc_rsp_data*}]
 set network_outputs [get_ports {noc_rd_valid noc_rd_addr* noc_rd_tag* noc_wr_valid noc_wr_addr* noc_wr_mask* noc_wr_data* noc_rsp_credit}]
 set_input_delay {*}$core -max $network_budget $network_inputs
