@@ -472,9 +472,13 @@ edge. The network port takes the north edge of the spine, and the register
 port, TAP, resets and clocks its south edge. Each quadrant's fabric ports go
 to the die edge beside it, and scan ports to the die edge nearest their
 chains. The tracker sits at the north end of the spine beside the port
-registers, the two staging SRAMs stack in the middle (about y 84 to 178,
-facing the channel and the quadrants' store rows), and the queue SRAM sits at
-the south end beside the register port, MBIST controller and TAP. This leaves
+registers, the two staging SRAMs stack in the middle (about y 89 to 187, with
+4 um between them, facing the channel and the quadrants' store rows), and the
+queue SRAM sits at the south end beside the register port, MBIST controller
+and TAP. The SRAM column closes off the east half of the channel and of the
+north and south margins, so those areas have no rows: cells placed there
+could reach the spine only through 2 um gaps, which overflowed in global
+routing. This leaves
 logic room in front of each quadrant's spine pins, which lie between its two
 SRAM rows. The SRAMs' pin edges face the logic. Signals use M1 to M7. M8 and
 M9 carry only supply, fed from bumps on a 50 um pitch (5 x 5, alternating VDD
