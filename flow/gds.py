@@ -38,6 +38,7 @@ def main():
     # Replace each cell's LEF view by its layout from the cell libraries
     wanted = {cell.name: cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
     merged = set()
+    blocks_read = []
     for path in args.cells.split():
         library = db.Layout()
         library.read(path)
@@ -56,6 +57,7 @@ def main():
             options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
             layout.read(path, options)
             merged.update(blocks)
+            blocks_read += blocks
             print(f"read {path} into the design for {blocks}")
 
         for name, cell in wanted.items():
@@ -68,6 +70,20 @@ def main():
             cell.copy_tree(source)
             merged.add(name)
         print(f"merged {path}: {len(merged)} cells so far")
+
+    # Place each turned or mirrored block by its lower-left corner. The DEF
+    # reader placed the block's LEF view, whose outline it could not see once
+    # the cell was emptied, so a mirrored copy ended a whole width to the side.
+    block_names = merged & set(blocks_read)
+    for instance in top.each_inst():
+        if instance.cell.name not in block_names:
+            continue
+        trans = instance.trans
+        turned = db.Trans(trans.rot, trans.is_mirror(), 0, 0)
+        corner = instance.cell.bbox().transformed(turned).p1
+        if corner.x != 0 or corner.y != 0:
+            instance.trans = db.Trans(trans.rot, trans.is_mirror(), trans.disp.x - corner.x, trans.disp.y - corner.y)
+            print(f"placed {instance.cell.name} by its corner at {instance.bbox().p1}")
 
     # Fail on a cell without a layout, unless it may stay empty. The DEF
     # reader makes a cell of its own for each via, which stays as read.
