@@ -13,7 +13,7 @@ mdc_quadrant,exceptions,21
 mdc_quadrant,hold_slack_ns,0.007606
 mdc_quadrant,max_delays_ns,13.437
 mdc_quadrant,period_ns,0.937
-mdc_quadrant,power_mw,49.2203
+mdc_quadrant,power_mw,49.3111
 mdc_quadrant,setup_slack_ns,0.058205
 mdc_quadrant,synth_cells,16999
 mdc_quadrant,timed_endpoints,24320
