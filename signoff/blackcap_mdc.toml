@@ -54,11 +54,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 # Port budgets
 # The scan outputs carry the last flop of each chain and no function
-# outside shift, and the specification gives them no budget there
+# outside shift, and the specification gives them no budget there. They take
+# 100 ps outside the block, which keeps their paths bounded.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "capture", "mbist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # Crossings
 # In test mode each reset_sync passes its port straight to the flops, and

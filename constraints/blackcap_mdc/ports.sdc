@@ -31,11 +31,11 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 }
 
-# Time the scan outputs outside shift against core_clk with no outside delay.
+# Time the scan outputs outside shift against core_clk with 100 ps outside.
 # There they carry the last flop of each chain and no function, and the
 # specification gives them no budget.
 if {$sdc_mode ne "shift"} {
-    set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+    set_output_delay {*}$core -max 100.0 [get_ports scan_out*]
     set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 }
 
