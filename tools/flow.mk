@@ -100,7 +100,7 @@ endef
 # so the job runs under the resolved build path. Scan is held off, and the
 # scan outputs, which the RTL ties low, are taken off both designs.
 EQ_LIBS := $(SS_CELL_LIBS)
-define run-eqcheck
+define run-equiv
 rm -rf $(BUILD)/$(1)/eqcheck_$(3)
 mkdir -p $(BUILD)/$(1)/eqcheck_$(3)/in
 gatesyn ref --top $(2) $(foreach lib,$(EQ_LIBS) $(call macro-libs,$(1)),--lib $(lib)) \
