@@ -95,12 +95,12 @@ endef
 $(foreach level,quad top,$(eval $(call gds-rules,$(level))))
 
 # Equivalence of the stitched and the final netlist with the RTL
-define eqcheck-rules
-eqcheck-$(1): eqcheck-$(1)-scan_stitch eqcheck-$(1)-finish
-eqcheck-$(1)-%: $(BUILD)/$(1)/%.odb
-	$$(call run-eqcheck,$(1),$($(1).design),$$*)
+define equiv-rules
+equiv-$(1): equiv-$(1)-scan_stitch equiv-$(1)-finish
+equiv-$(1)-%: $(BUILD)/$(1)/%.odb
+	$$(call run-equiv,$(1),$($(1).design),$$*)
 endef
-$(foreach level,quad top,$(eval $(call eqcheck-rules,$(level))))
+$(foreach level,quad top,$(eval $(call equiv-rules,$(level))))
 
 # Setup timing of the placement in every mode
 modes := func shift capture mbist

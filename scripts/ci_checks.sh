@@ -31,7 +31,7 @@ check mutants-quad make mutants-quad
 check mutants-top make mutants-top
 check place-quad make place-quad
 check floorplan-quad make check-quad
-check eqcheck-quad make eqcheck-quad
+check equiv-quad make equiv-quad
 check early-quad make early-quad
 check early-top make early-top
 
