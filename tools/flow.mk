@@ -52,7 +52,7 @@ define run-layout
 mkdir -p $(BUILD)/$(1)
 FLOW_LEVEL=$(1) FLOW_DESIGN=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_STAGE=$(3) \
 FLOW_CORNER=$(or $(4),SS) FLOW_CELL_LIBS="$(call corner-libs,$(or $(4),SS))" \
-FLOW_MACRO_LIBS="$(call macro-libs,$(1)) $($(1).block_libs)" \
+FLOW_MACRO_LIBS="$(call macro-libs,$(1)) $(subst _SS.lib,_$(or $(4),SS).lib,$($(1).block_libs))" \
 FLOW_FF_CELL_LIBS="$(FF_CELL_LIBS)" \
 FLOW_FF_MACRO_LIBS="$(call macro-libs,$(1)) $(subst _SS.lib,_FF.lib,$($(1).block_libs))" \
 FLOW_LEFS="$(CELL_LEFS) $(call macro-lefs,$(1)) $($(1).block_lefs)" \
@@ -135,3 +135,29 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Flat timing of the routed top, with the partition's own netlist and SPEF
+# in every copy: $(1) script, flat_timing or clock_report, $(2) modes. Each
+# corner of FLAT_CORNERS runs in a session of its own with that corner's
+# Liberty alone, since the timer mixes the clock latencies of several
+# corners. Every corner runs even when one fails, and a last run without
+# a corner sums up their results and sets the status.
+flat-env = FLOW_DESIGN=$(top.design) FLOW_BUILD=$(BUILD)/flat FLOW_STAGE=$(1) FLOW_PLATFORM=$(ASAP7) \
+    FLOW_LEFS= FLOW_CORNERS="$(FLAT_CORNERS)" FLOW_MODES="$(2)"
+define flat-session
+$(call flat-env,$(1),$(2)) FLOW_CORNER=$(3) FLOW_CELL_LIBS="$(call corner-libs,$(3))" \
+FLOW_MACRO_LIBS="$(call macro-libs,top)" FLOW_NETLISTS="$(flat.netlists)" \
+FLOW_BLOCKS="$(flat.blocks)" FLOW_BLOCK_CLOCKS="$(flat.block_clocks)" \
+FLOW_SPEF=$(subst %,$(3),$(FLAT_TOP_SPEF)) FLOW_BLOCK_SPEF=$(subst %,$(3),$(FLAT_QUAD_SPEF)) \
+FLOW_SDC_DIR=$(FLAT_SDC_DIR) FLOW_FLAT_SDC=$(FLAT_SDC) \
+laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(BUILD)/flat/$(1)_$(3).log 2>&1
+endef
+define run-flat
+mkdir -p $(BUILD)/flat
+status=0; \
+$(foreach corner,$(FLAT_CORNERS),echo "$(1) $(corner): log in $(BUILD)/flat/$(1)_$(corner).log"; \
+    $(call flat-session,$(1),$(2),$(corner)) || { status=1; tail -15 $(BUILD)/flat/$(1)_$(corner).log; }; \
+    grep -E "^result" $(BUILD)/flat/$(1)_$(corner).log || true; ) \
+$(call flat-env,$(1),$(2)) FLOW_CORNER= laypnr -threads 1 -no_splash -exit flow/$(1).tcl || status=1; \
+exit $$status
+endef
