@@ -6,11 +6,11 @@ signoff-run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
 .PHONY: bench-quad bench-top mutants-quad mutants-top early-quad early-top
 .PHONY: signoff-quad signoff-top signoff model ci
 
-# Function checks on the sources
+# Function checks and coverage on the sources
 bench-quad:
-	$(call signoff-run,mdc_quadrant) --only lock,design,bench --out $(BUILD)/signoff/bench_quad
+	$(call signoff-run,mdc_quadrant) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_quad
 bench-top:
-	$(call signoff-run,blackcap_mdc) --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(call signoff-run,blackcap_mdc) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_top
 mutants-quad:
 	$(call signoff-run,mdc_quadrant) --only mutants --out $(BUILD)/signoff/mutants_quad
 mutants-top:
@@ -23,11 +23,10 @@ early-top: $(BUILD)/top/synth.v abstract-quad
 	$(call signoff-run,blackcap_mdc) --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early_top
 
 # Whole sign-off, partition first
-signoff-quad:
+signoff-quad: final-quad abstract-quad
 	$(call signoff-run,mdc_quadrant)
-signoff-top: signoff-quad
+signoff-top: signoff-quad final-top
 	$(call signoff-run,blackcap_mdc)
-signoff: signoff-top
 
 # Protocol models, outside CI
 MODEL_BUILD := $(BUILD)/models
@@ -57,3 +56,27 @@ pin-order: $(BUILD)/quad/final.odb $(BUILD)/top/final.odb
 	    openroad -no_splash -exit flow/pin_order.tcl
 	PINS_LEFS="$(call picture-lefs,top)" PINS_DEF=$(BUILD)/top/final.def PINS_OUT=flow/pins/blackcap_mdc.pins \
 	    openroad -no_splash -exit flow/pin_order.tcl
+
+# Flat timing of the routed levels, the partition's netlist and SPEF in
+# each copy. FLAT_CORNERS, the SPEF patterns (% stands for the corner) and
+# the constraint files can be given to make, for example to time a scratch
+# copy of the constraints.
+FLAT_CORNERS ?= SS TT FF
+FLAT_TOP_SPEF ?= $(BUILD)/top/final_%.spef
+FLAT_QUAD_SPEF ?= $(BUILD)/quad/final_%.spef
+FLAT_SDC_DIR ?= constraints/$(top.design)
+FLAT_SDC ?= constraints/flat/$(top.design).sdc
+flat.netlists = $(BUILD)/top/final.v $(BUILD)/quad/final.v
+flat.blocks := u_quad0 u_quad1 u_quad2 u_quad3
+flat.block_clocks = $(quad.clocks)
+
+.PHONY: flat-timing clock-report
+flat-timing: $(BUILD)/top/final.v $(BUILD)/quad/final.v
+	$(call run-flat,flat_timing,$(modes))
+clock-report: $(BUILD)/top/final.v $(BUILD)/quad/final.v
+	$(call run-flat,clock_report,func)
+
+# Whole sign-off of both levels, then the project's own checks on the final
+# netlists
+signoff: signoff-top
+	$(MAKE) tests flat-timing clock-report

@@ -7,7 +7,7 @@ test-env = SIM_RTL='$(SIM_RTL)' SIM_NETLIST='$(SIM_NETLIST)'
 
 # Netlist stage of the scan and MBIST runs: final once the layout has one
 NETLIST_STAGE ?= final
-MBIST_STAGE ?= synth
+MBIST_STAGE ?= final
 
 .PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
 
