@@ -113,18 +113,20 @@ set tapcell(halo) 2.0
 
 # Power grid: rails on M1 and M2, straps on M5 to M7 for the spine, and wide
 # supply-only straps on M8 and M9. Each rail has an M8 and an M9 strap every
-# 10 um, VSS 2.5 um past each bump centre and VDD 2.5 um before it, so that
-# straps of both rails cross under every pad. The offsets count from the
+# 6.25 um, which divides the bump pitch, so that every pad lands on two or
+# three straps of its own rail in each direction. VSS straps stand 1.5625 um
+# past each bump centre and VDD straps as far before it, 1.125 um apart, just
+# over the wide-wire spacing of both layers. The offsets count from the
 # core's edge to the first strap, which is VSS.
 set power(pins) {M9}
-set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 2.5 - $core_left, 10.0)}
-set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 2.5 - $core_bottom, 10.0)}
+set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_left, 6.25)}
+set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_bottom, 6.25)}
 set power(straps) [list \
     {M5 0.12 0.072 5.4 0.3} \
     {M6 0.288 0.096 5.4 0.513} \
     {M7 0.544 0.256 10.8 1.0} \
-    [list M8 2.0 3.0 10.0 $bump_strap_y] \
-    [list M9 2.0 3.0 10.0 $bump_strap_x] \
+    [list M8 2.0 1.125 6.25 $bump_strap_y] \
+    [list M9 2.0 1.125 6.25 $bump_strap_x] \
 ]
 set power(connects) {
     {M2 M5 {}}
@@ -155,6 +157,7 @@ set ir(layer_resistance) {M8 1.0e-2 M9 1.0e-2}
 set ir(bumps) 5
 set ir(bump_pitch) 50.0
 set ir(pad) 16.0
+set ir(feed_step) 1.0
 set ir(feed_layers) {M9 M8}
 
 # Placement: repair serves the functional and the MBIST mode, whose BIST

@@ -6,6 +6,19 @@ read_libraries
 read_db $build/detail_place.odb
 read_constraints
 source $build/block_power.tcl
+
+# Count each partition at its own sign-off run's power where that run has
+# reported, as sign-off does at the top
+set block_report build/signoff/$floorplan(block)/report.json
+if {[file exists $block_report]} {
+    set file [open $block_report]
+    set report [read $file]
+    close $file
+    if {[regexp {"power_mw": *([0-9.eE+-]+)} $report -> milliwatts]} {
+        set block_power [expr {$milliwatts / 1000.0}]
+        puts [format "result ir_estimate: partitions at %.2f mW from their sign-off report" $milliwatts]
+    }
+}
 set block [ord::get_db_block]
 
 # Join the tie cells and buffers added after the grid to the supplies
@@ -63,10 +76,11 @@ proc strap_boxes {net layer} {
     return $boxes
 }
 
-# Feed each bump into the grid where straps of its net on the two top
-# layers cross under its pad. Points across the pad, rather than one at its
-# centre, spread the bump's current over the straps that it lands on.
-lassign $ir(feed_layers) top_layer lower_layer
+# Feed each bump into the grid along every top-layer strap of its net that
+# lies wholly under its pad, at points a step apart. The pad's vias land on
+# all of that metal, and points spread along it, rather than one at its
+# centre, carry the bump's current into the straps as the pad does.
+set top_layer [lindex $ir(feed_layers) 0]
 set die [$block getDieArea]
 set die_size [microns [$die dx]]
 set first [expr {($die_size - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2.0}]
@@ -74,7 +88,6 @@ set half [expr {$ir(pad) / 2.0}]
 foreach net {VDD VSS} {
     set points($net) {}
     set tops($net) [strap_boxes $net $top_layer]
-    set lowers($net) [strap_boxes $net $lower_layer]
 }
 set bare 0
 for {set column 0} {$column < $ir(bumps)} {incr column} {
@@ -83,27 +96,25 @@ for {set column 0} {$column < $ir(bumps)} {incr column} {
         set x [expr {$first + $column * $ir(bump_pitch)}]
         set y [expr {$first + $row * $ir(bump_pitch)}]
         set found 0
+        set straps 0
         foreach upper $tops($net) {
             lassign $upper ux0 uy0 ux1 uy1
-            foreach lower $lowers($net) {
-                lassign $lower lx0 ly0 lx1 ly1
-                set cx0 [expr {max($ux0, $lx0)}]
-                set cy0 [expr {max($uy0, $ly0)}]
-                set cx1 [expr {min($ux1, $lx1)}]
-                set cy1 [expr {min($uy1, $ly1)}]
-                if {$cx0 >= $cx1 || $cy0 >= $cy1} continue
-                set px [expr {($cx0 + $cx1) / 2.0}]
-                set py [expr {($cy0 + $cy1) / 2.0}]
-                if {abs($px - $x) > $half || abs($py - $y) > $half} continue
-                lappend points($net) [list $px $py [expr {min($cx1 - $cx0, $cy1 - $cy0)}]]
+            if {$ux0 < $x - $half || $ux1 > $x + $half} continue
+            set low [expr {max($uy0, $y - $half)}]
+            set high [expr {min($uy1, $y + $half)}]
+            if {$low >= $high} continue
+            incr straps
+            set px [expr {($ux0 + $ux1) / 2.0}]
+            for {set py [expr {$low + $ir(feed_step) / 2.0}]} {$py < $high} {set py [expr {$py + $ir(feed_step)}]} {
+                lappend points($net) [list $px $py]
                 incr found
             }
         }
-        puts [format "result ir_estimate: bump %s at %.3f %.3f, %d feed points" $net $x $y $found]
+        puts [format "result ir_estimate: bump %s at %.3f %.3f, %d straps, %d feed points" $net $x $y $straps $found]
         if {!$found} { incr bare }
     }
 }
-if {$bare} { puts "result ir_estimate: $bare bumps land on no strap crossing of their net" }
+if {$bare} { puts "result ir_estimate: $bare bumps land on no strap of their net" }
 
 # Write the sources for the analysis and the feed points for sign-off
 set toml [open $build/ir_sources.toml w]
@@ -113,8 +124,8 @@ foreach net {VDD VSS} {
     set vsrc [open $build/ir_$net.vsrc w]
     set entries {}
     foreach point $points($net) {
-        lassign $point px py size
-        puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $px $py $size $volts]
+        lassign $point px py
+        puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $px $py $ir(feed_step) $volts]
         lappend entries [format {["%s", %.3f, %.3f]} $top_layer $px $py]
     }
     close $vsrc
