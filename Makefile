@@ -71,7 +71,7 @@ define layout-rules
 $(BUILD)/$(1)/$(2).stamp: $(call inputs,$(1),$(2)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	$$(call run-layout,$(1),$($(1).design),$(2))
+	$$(call run-layout,$(1),$($(1).design),$(2),$(corner.$(2)))
 endef
 
 $(foreach level,quad top,$(eval $(call synth-rules,$(level))))
@@ -153,14 +153,18 @@ ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl flow/ir_estim
 picture-top: $(BUILD)/top/finish.odb
 	$(call draw-picture,top,$(BUILD)/top/final.def,doc/layout_top.png,0.6,flow/picture_top.tcl)
 
-# The top mends hold at its input ports on its extracted routes, in a stage
-# between detailed routing and finish
+# The top mends hold on its extracted routes at FF, with that corner alone
+# loaded, then slews at SS, in two stages between detailed routing and
+# finish
 previous.route_eco := detail_route
+previous.slew_eco := route_eco
+corner.route_eco := FF
 $(eval $(call layout-rules,top,route_eco))
-$(BUILD)/top/finish.stamp: $(BUILD)/top/route_eco.odb
+$(eval $(call layout-rules,top,slew_eco))
+$(BUILD)/top/finish.stamp: $(BUILD)/top/slew_eco.odb
 
 # The top's stages also read the wrapper that runs them
-$(foreach stage,$(layout.stages) route_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
+$(foreach stage,$(layout.stages) route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
 
 # The top's layout takes each partition's from the routed partition
 top.block_gds := $(BUILD)/quad/final.gds

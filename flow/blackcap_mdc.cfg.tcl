@@ -220,20 +220,29 @@ set cts(hang) {
     {u_store_stage.u_header.u_macro/clk 1}
 }
 set cts(muxes) {}
+# Bound the skew of every tree. Left free, the builder spread the top's
+# core_clk registers from 187 to 437 ps for setup at SS, and at FF the
+# network port registers then stood up to 85 ps from their mean, which the
+# hold repair paid for with up to six buffers an input.
+set cts(max_skew) 40.0
 
 # Routing
 set route(adjustment) 0.10
 set route(layers) M2-M7
 set route(least_slack) -20.0
 set route(slew_margin) 10
-# Mend hold at the input ports on the extracted wires of the detailed
-# routes, in a stage of its own before finish
+# Mend slews, then hold at the input ports, on the extracted wires of the
+# detailed routes, in stages of their own before finish
 set route(eco) 1
 set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
-# Aim 20 ps over hold at the input ports: with 10 ps in the flow's timing,
-# sign-off's own extraction still found three ends short by up to 6.4 ps
-set route(eco_hold_margin) 20.0
-set route(eco_hold_passes) 4
+# Aim 12 ps over hold at the input ports, timed at FF alone on the
+# extracted routes as sign-off times them. More margin costs setup at SS on
+# the network inputs whose registers are clocked late, which already carry
+# the hold buffers of the earlier repairs.
+set route(eco_hold_margin) 12.0
+set route(eco_hold_passes) 8
+# Setup slack that the routed ECO aims for at SS by sizes and thresholds
+set route(eco_setup_margin) 5.0
 set route(diode_cell) {}
 set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
 set route(extraction_rules) rcx_patterns.rules

@@ -11,10 +11,10 @@ set stages {
 
 source flow/$design.cfg.tcl
 
-# Run a routed ECO between detailed routing and finish where the settings
-# ask for it
+# Run the routed ECOs between detailed routing and finish where the settings
+# ask for them
 if {[info exists route(eco)] && $route(eco)} {
-    set stages [linsert $stages [lsearch $stages finish] route_eco]
+    set stages [linsert $stages [lsearch $stages finish] route_eco slew_eco]
 }
 puts "stage $stage: $design"
 
@@ -47,25 +47,37 @@ proc read_libraries {{corners {}}} {
 
 # Read the constraints of one mode, or of several, each with a scene of its
 # own, so that repair serves them all. With several corners each mode gets a
-# scene for each corner, named mode_corner.
-proc read_constraints {{modes func} {corners {}}} {
+# scene for each corner, named mode_corner. Parasitics read by name go to
+# every scene.
+proc read_constraints {{modes func} {corners {}} {parasitics {}}} {
     global design platform
-    if {[llength $modes] == 1 && [llength $corners] <= 1} {
+    set spef [expr {[llength $parasitics] ? [list -spef $parasitics] : {}}]
+    if {[llength $modes] == 1 && [llength $corners] <= 1 && ![llength $spef]} {
         read_sdc constraints/$design/$modes.sdc
     } else {
         foreach mode $modes { read_sdc -mode $mode constraints/$design/$mode.sdc }
         if {[llength $corners] <= 1} {
             set libraries [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS)]
-            foreach mode $modes { define_scene $mode -mode $mode -liberty $libraries }
+            foreach mode $modes { define_scene $mode -mode $mode -liberty $libraries {*}$spef }
         } else {
             foreach mode $modes {
                 foreach corner $corners {
-                    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+                    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] {*}$spef
                 }
             }
         }
     }
     source $platform/setRC.tcl
+}
+
+# Extract the routes and hand them to the timer, which takes extracted
+# parasitics only from a SPEF, and in a session with several scenes only by
+# name in each scene
+proc read_routed_parasitics {} {
+    global build stage platform route
+    extract_parasitics -ext_model_file $platform/$route(extraction_rules)
+    write_spef $build/$stage.spef
+    read_spef -name routed $build/$stage.spef
 }
 
 proc apply_routing_layers {} {
@@ -184,4 +196,58 @@ proc report_clock_trees {file} {
         report_clock_skew -scenes $scene >> $file
         report_clock_latency -scenes $scene >> $file
     }
+}
+
+# Note each cell's master and place ahead of an ECO
+proc snapshot_instances {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $before
+}
+
+# Legalize the cells that an ECO added or resized, with the others locked,
+# then take the wires off every net whose pins changed and route those nets
+# again. Global routing must have been started incrementally before the edits.
+proc route_eco_changes {before} {
+    global build stage route
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    # Unroute the nets of every added, resized or moved cell
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "result $stage: [dict size $touched] nets routed again"
+    global_route -end_incremental
+    lassign [split $route(layers) -] bottom top
+    detailed_route -output_drc $build/$stage.drc -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+    # Count what the router left
+    set report [open $build/$stage.drc]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    puts "result $stage: $violations violations left"
 }

@@ -50,7 +50,11 @@ foreach item $cts(hang) {
 }
 puts "result cts: [llength $hung] pins taken off the clock nets before the tree"
 
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers)
+# Bound the skew where the settings ask for it. Unbounded, the tree builder
+# skews registers on purpose for setup at SS.
+set skew_limit {}
+if {[info exists cts(max_skew)]} { set skew_limit [list -max_skew $cts(max_skew)] }
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) {*}$skew_limit
 
 # Find the leaf nets of a clock's register tree. They are searched below the
 # root through buffers only, so that no macro hangs behind a clock gate.

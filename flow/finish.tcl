@@ -1,7 +1,9 @@
 # Fill, final database and extraction
 
 source flow/common.tcl
-open_previous $timing(modes) $timing(corners)
+read_libraries $timing(corners)
+read_db $build/[lindex $stages [expr {[lsearch $stages $stage] - 1}]].odb
+apply_routing_layers
 
 # Fill the rows and join the new cells to the supplies
 set fillers {}
@@ -28,7 +30,8 @@ file copy -force $build/final.v $build/$stage.v
 extract_parasitics -ext_model_file $platform/$route(extraction_rules)
 write_spef $build/final.spef
 foreach corner {SS TT FF} { file copy -force $build/final.spef $build/final_$corner.spef }
-read_spef $build/final.spef
+read_spef -name routed $build/final.spef
+read_constraints $timing(modes) $timing(corners) routed
 report_slack
 report_clock_trees $build/finish.skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/finish.limits
