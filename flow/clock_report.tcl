@@ -12,12 +12,7 @@ if {$corner eq ""} {
     foreach corner $::env(FLOW_CORNERS) {
         set table $build/clock_report_$corner.csv
         set log $build/clock_report_$corner.log
-        set text ""
-        if {[file exists $log]} {
-            set file [open $log]
-            set text [read $file]
-            close $file
-        }
+        set text [read_log $log]
         if {![file exists $table] || ![regexp -line "^result clock_report_$corner: done$" $text]} {
             puts "error: corner $corner left no complete table, see $log"
             set failed 1

@@ -251,3 +251,12 @@ proc route_eco_changes {before} {
     close $report
     puts "result $stage: $violations violations left"
 }
+
+# Text of a log, empty where the log is missing
+proc read_log {path} {
+    if {![file exists $path]} { return "" }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}

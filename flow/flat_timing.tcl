@@ -16,12 +16,7 @@ if {$corner eq ""} {
     set rows {}
     foreach corner $::env(FLOW_CORNERS) {
         set log $build/flat_timing_$corner.log
-        set text ""
-        if {[file exists $log]} {
-            set file [open $log]
-            set text [read $file]
-            close $file
-        }
+        set text [read_log $log]
 
         # Annotation of the nets
         if {[regexp -line "^result flat_timing_$corner annotation: (\\d+) unannotated, (\\d+) partly annotated, (\\d+) without loads$" \
