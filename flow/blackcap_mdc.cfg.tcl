@@ -118,13 +118,22 @@ set tapcell(halo) 2.0
 # past each bump centre and VDD straps as far before it, 1.125 um apart, just
 # over the wide-wire spacing of both layers. The offsets count from the
 # core's edge to the first strap, which is VSS.
+#
+# Sign-off feeds each supply pin of a hardened block or SRAM at the middle of
+# the pin's shape. The M7 straps therefore run at the M6 pin pitch of the
+# partitions, with a VDD strap over the middle of every partition and a VSS
+# strap 0.8 um before it. At 10.8 um the partitions' pin middles lay 2.9 um
+# of M6 from the nearest strap, which took 9 mV of the 19.4 mV worst drop.
+# M5 straps at 2.7 um, for the spine SRAMs' M4 pins, overflowed global
+# routing by 48,402 tracks at first and left -24 ps of setup after repair.
 set power(pins) {M9}
 set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_left, 6.25)}
 set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_bottom, 6.25)}
+set m7_offset {fmod($block_middle_x - 0.8 - $core_left + 54.0, 5.4)}
 set power(straps) [list \
     {M5 0.12 0.072 5.4 0.3} \
     {M6 0.288 0.096 5.4 0.513} \
-    {M7 0.544 0.256 10.8 1.0} \
+    [list M7 0.544 0.256 5.4 $m7_offset] \
     [list M8 2.0 1.125 6.25 $bump_strap_y] \
     [list M9 2.0 1.125 6.25 $bump_strap_x] \
 ]

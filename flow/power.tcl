@@ -13,11 +13,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins $power(pins)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Measure the die and the core, which a strap's offset may name
+# Measure the die, the core and the middle of the first hardened block,
+# which a strap's offset may name
 set block [ord::get_db_block]
 set die_width [microns [[$block getDieArea] dx]]
 set core_left [microns [[$block getCoreArea] xMin]]
 set core_bottom [microns [[$block getCoreArea] yMin]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set block_middle_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    break
+}
 foreach strap $power(straps) {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr $offset]
