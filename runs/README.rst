@@ -140,3 +140,33 @@ standard cell area placed in the core (macros and taps aside).
      - 0
      - 41,348
      - 5,769.2
+   * - `r09 <r09_top_grid_eco.rst>`_
+     - top
+     - final database, first rebuild
+     - -24.2 (sign-off -15.5)
+     - -36.8
+     - -2.0 (FF, scene without parasitics)
+     - not recorded
+     - 0
+     - 
+     - 
+   * - `r09 <r09_top_grid_eco.rst>`_
+     - top
+     - final database, skew limit and ECOs on the SPEF
+     - +10.9
+     - 0
+     - +9.3 (FF)
+     - not recorded
+     - 0
+     - 
+     - 
+   * - `r09 <r09_top_grid_eco.rst>`_
+     - top
+     - final database, M7 at 5.4 um
+     - +17.7
+     - 0
+     - +9.8 (FF)
+     - 4 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 
+     - 
