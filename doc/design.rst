@@ -484,6 +484,20 @@ SRAM rows. The SRAMs' pin edges face the logic. Signals use M1 to M7. M8 and
 M9 carry only supply, fed from bumps on a 50 um pitch (5 x 5, alternating VDD
 and VSS), with the feed points across each bump's pad.
 
+The M8 and M9 straps are 2 um wide and stand every 6.25 um for each rail.
+That pitch divides the bump pitch, so every 16 um pad lands on two or three
+straps of its own rail in each direction. The M7 straps stand every 5.4 um,
+the pitch of the partitions' M6 supply pins, with a VDD strap over the middle
+of each partition. A partition's current enters the top's grid at the middle
+of each of its supply pins, and with M7 every 10.8 um that point lay 2.9 um of
+M6 from a strap, which took 9 mV. The spine has M5 and M6 straps every 5.4 um.
+
+The clock trees of the top are built with a skew limit of 40 ps. The network
+port registers must lie within 5% of the period (46.85 ps) of their mean
+clock arrival at every corner, because the port budgets count from that mean.
+Without a limit the tree builder skews registers on purpose for setup at SS,
+and at FF a register of the port was then clocked 85 ps after the mean.
+
 Budgets
 -------
 
