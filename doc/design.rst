@@ -496,7 +496,8 @@ The clock trees of the top are built with a skew limit of 40 ps. The network
 port registers must lie within 5% of the period (46.85 ps) of their mean
 clock arrival at every corner, because the port budgets count from that mean.
 Without a limit the tree builder skews registers on purpose for setup at SS,
-and at FF a register of the port was then clocked 85 ps after the mean.
+and sign-off then found two registers of the port 76 ps (SS) and 74 ps (FF)
+after the mean.
 
 Budgets
 -------

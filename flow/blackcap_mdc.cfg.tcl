@@ -230,9 +230,9 @@ set cts(hang) {
 }
 set cts(muxes) {}
 # Bound the skew of every tree. Left free, the builder spread the top's
-# core_clk registers from 187 to 437 ps for setup at SS, and at FF the
-# network port registers then stood up to 85 ps from their mean, which the
-# hold repair paid for with up to six buffers an input.
+# core_clk registers from 187 to 437 ps for setup at SS. Sign-off then found
+# two network port registers 76 ps after their mean clock arrival, and the
+# hold repair had paid for that with up to six buffers an input.
 set cts(max_skew) 40.0
 
 # Routing
