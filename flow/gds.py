@@ -95,8 +95,11 @@ def main():
         sys.exit(f"cells without a layout: {missing[:20]}")
     print(f"result gds: {len(merged)} cells merged, left without a layout: {empty}")
 
-    # Write the design's cell and all below it
+    # Write the design's cell and all below it, without time stamps, so that
+    # a rebuild from the same database gives the same file and a level's
+    # sign-off run still matches the GDS that the level above reads
     top_only = db.SaveLayoutOptions()
+    top_only.gds2_write_timestamps = False
     top_only.add_cell(top.cell_index())
     layout.write(args.out, top_only)
     print(f"result gds: wrote {args.out}")
