@@ -9,32 +9,57 @@ antenna, rebuilt, levels, goals and faults had nothing to judge. Its figures
 match the run before: setup +58.2 ps at SS, hold +7.6 ps at FF, 49.31 mW at
 the workload and a drop of 0.241%.
 
-The top's run was started on the final top of run r09 with ``signoff/pending``
-holding only the IR row, and that row was removed while the run went on,
-once its ir check had passed. These checks had passed when the run was last
-read:
+The top's run was started on the final top of run r09 with
+``signoff/pending`` holding only the IR row, and that row was removed while
+the run went on, once its ir check had passed. The run ended in SIGNOFF FAIL
+with 26 checks passed, and frozen, antenna, rebuilt and faults had nothing
+to judge. Its figures: setup +23.9 ps at SS, hold +7.3 ps at FF, 47.5 mW for
+the top's own cells at the workload, 28,867 cells at synthesis, die
+70,395 um2 and core 69,201 um2. Mutants came to 27 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-   * - lock, design, placement, size, structure, grid
-     - passed
-   * - equiv, lvs, crossings, rtl, parasitics, corners
-     - passed
-   * - power
-     - passed, 4 of 4 items
+     - report line
+     - cause
    * - ir
-     - its two drop items passed, 1.48% (VDD) and 1.81% (VSS) against 2.1%,
-       at the tracker's SRAM. The check failed only on the pending row,
-       which no longer had a miss under it
-   * - slack
-     - passed, 84 of 84 items, every mode at SS and FF
-   * - electrical
-     - passed, 25 of 25 items
-   * - coverage, bench, routing
-     - passed
+     - ``fail pending/*: nothing fails under the pending row blackcap_mdc:ir``
+     - both drop items passed, 1.48% (VDD) and 1.81% (VSS) against 2.1%, at
+       the tracker's SRAM. The row has since been removed
+   * - drc
+     - ``fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm'``
+     - markers at SRAM pins, listed in ``signoff/pending`` with their cause
+   * - levels
+     - ``mdc_quadrant: no run of its own has judged this GDS``
+     - a rebuild rewrote the partition's GDS after the partition's run, and
+       the merge wrote a time stamp into it. The merge now writes none
+   * - record
+     - ``runs/signoff.csv has no row for blackcap_mdc``
+     - the top had never been recorded
 
-The clock, drc, gatesim, mutants and constraint checks were still running
-when this record was written, and their results were not read.
+All other checks passed, among them slack (84 items, every mode at SS and
+FF), clocks (44 items), electrical, lvs, equiv, crossings, power, gatesim,
+bench, coverage, mutants and routing.
+
+DRC at the SRAM pins
+--------------------
+
+The deck ran on 146 of the die's 729 windows. In the window GDS at
+(79.55, 114.73), inside ``u_quad2``, the two M4 shapes are the SRAM's signal
+pin (to x 79.548) and a shape of the partition's routing from 79.579 to
+79.625, that is 55 to 101 nm inside the SRAM. The kit's LEF of
+``fakeregfile_128x64`` obstructs M4 only from 0.1 um, so the router may draw
+there, and its own rules passed the shape. At the top's own SRAMs
+(``u_thread_seq.u_queue.u_macro`` at x 143.94, ``u_txn_tracker.u_entries``
+at x 152.30) the markers lie between a pin (x 0 to 0.024 um in the macro)
+and the macro's own supply stripe from 0.048 um, both from the kit's LEF.
+The partition's own runs drew no window over these pins.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was also run in a fresh clone of commit ``133ed50``, which
+holds the same flow as this build. It rebuilt both levels with the same final netlists, DEFs and
+top SPEF as this build, byte for byte, and the partition's run in it ended in
+SIGNOFF PASS (27 passed; lock had nothing to judge outside this checkout).
