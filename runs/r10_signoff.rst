@@ -56,6 +56,12 @@ at x 152.30) the markers lie between a pin (x 0 to 0.024 um in the macro)
 and the macro's own supply stripe from 0.048 um, both from the kit's LEF.
 The partition's own runs drew no window over these pins.
 
+An M4 routing blockage over that strip (0.024 to 0.1 um from the pin edge)
+of all eight partition SRAMs was tried in a scratch build folder. The
+router then left 1,027 violations (182 shorts, 509 end-of-line keep-outs,
+188 spacings) at the SRAM pins, which it reaches through that strip, and
+extraction stopped on 87 faults. The change was not kept.
+
 Rebuild from a clean checkout
 -----------------------------
 
