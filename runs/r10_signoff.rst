@@ -36,7 +36,8 @@ the top's own cells at the workload, 28,867 cells at synthesis, die
        the merge wrote a time stamp into it. The merge now writes none
    * - record
      - ``runs/signoff.csv has no row for blackcap_mdc``
-     - the top had never been recorded
+     - the top had never been recorded. A run of the checks that give the
+       main figures, with ``--record``, has since written its rows
 
 All other checks passed, among them slack (84 items, every mode at SS and
 FF), clocks (44 items), electrical, lvs, equiv, crossings, power, gatesim,
