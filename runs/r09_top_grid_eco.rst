@@ -30,10 +30,10 @@ after the other, each measured by sign-off's ir check on a routed top.
      - 3.06% (21.4 mV)
      - ``u_quad1`` supply pins
    * - as above, with M7 at 5.4 um and a VDD strap over the middle of
-       every partition
-     - 1.48% (10.3 mV)
-     - 1.81% (12.7 mV)
-     - the tracker's SRAM ``u_txn_tracker.u_entries.u_macro``
+       every partition (run of ``make signoff`` in a fresh clone, run r10)
+     - 1.77% (12.4 mV)
+     - 2.06% (14.4 mV)
+     - the tracker's SRAM (VDD), ``u_quad1`` supply pins (VSS)
 
 Sign-off draws each partition's current (49.31 mW, from the partition's own
 run) at the middle of each of its M6 supply pins. The pins are 0.288 um

@@ -9,13 +9,10 @@ antenna, rebuilt, levels, goals and faults had nothing to judge. Its figures
 match the run before: setup +58.2 ps at SS, hold +7.6 ps at FF, 49.31 mW at
 the workload and a drop of 0.241%.
 
-The top's run was started on the final top of run r09 with
-``signoff/pending`` holding only the IR row, and that row was removed while
-the run went on, once its ir check had passed. The run ended in SIGNOFF FAIL
-with 26 checks passed, and frozen, antenna, rebuilt and faults had nothing
-to judge. Its figures: setup +23.9 ps at SS, hold +7.3 ps at FF, 47.5 mW for
-the top's own cells at the workload, 28,867 cells at synthesis, die
-70,395 um2 and core 69,201 um2. Mutants came to 27 of 30 and 20 of 20.
+The top's run was started on the final top of run r09. It ended in
+SIGNOFF FAIL with 26 checks passed. Its figures: setup +23.9 ps at SS, hold
++7.3 ps at FF, 28,867 cells at synthesis, die 70,395 um2 and core
+69,201 um2. Mutants came to 27 of 30 and 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +20,22 @@ the top's own cells at the workload, 28,867 cells at synthesis, die
    * - check
      - report line
      - cause
-   * - ir
-     - ``fail pending/*: nothing fails under the pending row blackcap_mdc:ir``
-     - both drop items passed, 1.48% (VDD) and 1.81% (VSS) against 2.1%, at
-       the tracker's SRAM. The row has since been removed
-   * - drc
-     - ``fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm'``
-     - markers at SRAM pins, listed in ``signoff/pending`` with their cause
    * - levels
      - ``mdc_quadrant: no run of its own has judged this GDS``
      - a rebuild rewrote the partition's GDS after the partition's run, and
        the merge wrote a time stamp into it. The merge now writes none
+   * - ir
+     - ``fail pending/*: nothing fails under the pending row blackcap_mdc:ir``
+     - the drop items passed at 1.48% (VDD) and 1.81% (VSS), but without the
+       partitions' power: with levels failed, the run counted each partition
+       at its Liberty's power alone (power 47.5 mW against 244.8 mW). The
+       clean run below counted them
+   * - drc
+     - ``fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm'``
+     - markers at SRAM pins, listed in ``signoff/pending`` with their cause
    * - record
      - ``runs/signoff.csv has no row for blackcap_mdc``
-     - the top had never been recorded. A run of the checks that give the
-       main figures, with ``--record``, has since written its rows
+     - the top had never been recorded
 
 All other checks passed, among them slack (84 items, every mode at SS and
 FF), clocks (44 items), electrical, lvs, equiv, crossings, power, gatesim,
@@ -67,6 +65,16 @@ Rebuild from a clean checkout
 -----------------------------
 
 ``make signoff`` was also run in a fresh clone of commit ``133ed50``, which
-holds the same flow as this build. It rebuilt both levels with the same final netlists, DEFs and
-top SPEF as this build, byte for byte, and the partition's run in it ended in
-SIGNOFF PASS (27 passed; lock had nothing to judge outside this checkout).
+holds the same flow as this build. It rebuilt both levels with the same
+final netlists, DEFs and top SPEF as this build, byte for byte. The
+partition's run in it ended in SIGNOFF PASS (27 passed; lock had nothing to
+judge outside this checkout). The top's run ended in SIGNOFF FAIL with 27
+passed, levels among them, and failed drc (the same M4.S.2 markers) and
+record (no row for the top at that commit). It counted each partition at the
+49.31 mW of its own run, 244.8 mW in all, and ir passed at 1.77% (VDD, at
+the tracker's SRAM) and 2.06% (VSS, at the supply pins of ``u_quad1``)
+against 2.1%. Setup, hold, cells and areas were the same as above.
+
+The top's figures in ``runs/signoff.csv`` were written by ``--record`` runs:
+bench, size, placement, routing, slack and sdc on this build, and power in
+the clean clone, where the partitions' power counts.

@@ -10,7 +10,7 @@ blackcap_mdc,core_area_um2,69201.1
 blackcap_mdc,die_area_um2,70394.7
 blackcap_mdc,hold_slack_ns,0.007258
 blackcap_mdc,period_ns,0.937
-blackcap_mdc,power_mw,47.5347
+blackcap_mdc,power_mw,244.779
 blackcap_mdc,setup_slack_ns,0.023923
 blackcap_mdc,synth_cells,28867
 blackcap_mdc,wire_length_um,516505
