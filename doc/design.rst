@@ -1,15 +1,14 @@
 Blackcap-MDC design specification
 =================================
 
-Blackcap-MDC is built as one top level (``blackcap_mdc``) with four copies of
-one hardened partition (``mdc_quadrant``, instances ``u_quad0`` to
-``u_quad3``). The top holds the network port, the transaction tracker, the
-store staging, the thread sequencer, both address generators, the register
-port, the MBIST controller and the TAP in a central spine. Each partition
-holds the eight buffer SRAMs of one quadrant, both crossbars and the fabric
-ports. The ports and registers seen by a user are in the interface
-specification (*Blackcap-MDC interface*). This document gives the units, the
-pipeline, the boundary between the levels, the clocking and the floorplan.
+Blackcap-MDC is built as one top level (``blackcap_mdc``) that contains four
+copies of one hardened partition (``mdc_quadrant``, instances ``u_quad0`` to
+``u_quad3``). A central spine at the top holds the network port, the
+transaction tracker, the store staging, the thread sequencer, both address
+generators, the register port, the MBIST controller and the TAP. Each
+partition holds the eight buffer SRAMs of one quadrant, both crossbars and the
+fabric ports. You find the ports and registers that a user sees in
+*Blackcap-MDC interface*.
 
 Units
 -----
@@ -80,26 +79,26 @@ Wrappers hold every cell that is not plain logic: ``sram_2p_128x64``
 ``sram_1p_64x256`` (``fakeram7_64x256``), ``clock_gate``
 (``ICGx1_ASAP7_75t_R``), ``sync_cell`` (two flops), ``reset_sync`` and
 ``clock_mux``. Each SRAM wrapper contains the BIST multiplexers in front of its
-macro. The kit's models of these macros are wrong or empty, so the project has
-its own behavioural models in ``rtl/models/`` with the pins of the LEF.
+macro. Because the kit's models of these macros are wrong or empty,
+``rtl/models/`` holds behavioural models of them with the pins of the LEF.
 
 Lane width
 ~~~~~~~~~~
 
 The crossbars have 32 byte lanes (``LANE_BYTES`` = 1). Every destination lane
-selects any source byte, so unaligned transfers need no extra stage. Sixteen
-two-byte lanes (``LANE_BYTES`` = 2) cannot move data between odd and even byte
-addresses without an added byte rotate stage, and they would move the
-partition further from its planned size, so the RTL builds byte lanes only.
-The first synthesis gave 17,179 cells for the partition with byte lanes,
-against the plan of 26,000.
+can select any source byte, so unaligned transfers need no extra stage.
+Sixteen two-byte lanes (``LANE_BYTES`` = 2) cannot move data between odd and
+even byte addresses without an added byte rotate stage, and they would move
+the partition further from its planned size. The RTL therefore builds byte
+lanes only. The first synthesis gave 17,108 cells for the partition with byte
+lanes, against the plan of 26,000.
 
 Response pipeline
 -----------------
 
 A response beat reaches its SRAM at the eighth edge, counting the edge that
-captures it at the port pins as the first, which is the limit. The path never stalls, so a credit
-is returned for every beat as it is captured.
+captures it at the port pins as the first. Eight edges is the limit. The path
+never stalls, and a credit is returned for every beat as it is captured.
 
 .. list-table::
    :header-rows: 1
@@ -136,35 +135,44 @@ is returned for every beat as it is captured.
 
 The crossbar takes two edges because its rotation, gather and placement
 together missed the core_clk period by 63 ps in a trial synthesis of the
-partition. The tracker counts the beat as retired for its thread and slot at
-edge 8,
-through a delay line in ``txn_tracker``, so a load completes only after its
-last byte is in the SRAM.
+partition. A delay line in ``txn_tracker`` counts the beat as retired for its
+thread and slot at edge 8, so a load completes only after its last byte is in
+the SRAM.
 
-A load beat's tracker entry (64 bits) holds:
+The tracker entry of a load beat has 64 bits:
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
+     - content
    * - 1:0
      - quadrant
+     - 
    * - 13:2
-     - ``buf_start``: buffer byte address of the first byte moved
+     - ``buf_start``
+     - buffer byte address of the first byte moved
    * - 18:14
-     - ``src_start``: chunk offset of the first byte moved
+     - ``src_start``
+     - chunk offset of the first byte moved
    * - 24:19
-     - ``length``: bytes moved, 1 to 32
+     - ``length``
+     - bytes moved, 1 to 32
    * - 27:25
-     - ``row_log2`` (L)
+     - ``row_log2``
+     - L
    * - 30:28
-     - ``stride_log2`` (S)
+     - ``stride_log2``
+     - S
    * - 34:31
      - thread
+     - 
    * - 35
      - slot
+     - 
    * - 63:36
+     - 
      - 0
 
 Byte k of the beat (k = 0 to ``length`` - 1) goes to buffer byte
@@ -177,9 +185,10 @@ Partition boundary
 
 Every partition input is registered at the inner edge, and every output comes
 from a flop. The response bus (``ld_*``) and the drain command bus
-(``st_cmd_*``) are one bus each down the spine, shared by all four partitions,
-with a valid for each. The store beats (``st_out_*``) come back on one bus from
-each partition and are ORed at the top (a partition drives 0 when not valid).
+(``st_cmd_*``) each run as one bus down the spine to all four partitions, with
+a valid for each. The store beats (``st_out_*``) come back on one bus from
+each partition and are ORed at the top. A partition drives 0 on its bus while
+its beat is not valid.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +227,7 @@ each partition and are ORed at the top (a partition drives 0 when not valid).
    * - ``bist_start``
      - in
      - 1
-     - core_clk pulse from ``mbist_ctrl``: start the test
+     - ``core_clk`` pulse from ``mbist_ctrl`` that starts the test
    * - ``bist_done``
      - out
      - 1
@@ -307,17 +316,17 @@ For a store beat, byte k (k = 0 to ``length`` - 1) comes from window offset
 ``src_start + k`` and goes to chunk offset
 ``dst_start + ((k >> L) << S) + (k & (2^L - 1))``. Window offsets 0 to 31 are
 the carry row and 32 to 63 the row read last. Chunk offsets and source offsets
-wrap modulo 32. The top issues only L < S <= 4 or L = S = 5, but the partition
+wrap modulo 32. The top sends only L < S <= 4 or L = S = 5, but the partition
 takes any L and S. Where a command with L >= S maps two bytes to one chunk
 offset, that offset carries the OR of the bytes.
 
 Core-domain interfaces between top units
 ----------------------------------------
 
-A descriptor travels as the bundle ``desc_t`` in ``rtl/common/mdc_pkg.sv``: the
-decoded fields of the interface specification, and ``slot`` (0 or 1). Each
-thread has two slots, so at most two descriptors of a thread are started and
-not complete.
+A descriptor travels as the bundle ``desc_t`` (in ``rtl/common/mdc_pkg.sv``),
+which holds the decoded fields of the interface specification and ``slot``
+(0 or 1). Each thread has two slots, so at most two descriptors of a thread
+are started and not complete.
 
 .. list-table::
    :header-rows: 1
@@ -372,21 +381,21 @@ Clocking and resets
    * - ``jtag_tck``
      - TAP controller and its data registers
 
-Every crossing uses a ``sync_cell`` (two flops), or a four-phase
+Every crossing uses a ``sync_cell`` (two flops) or a four-phase
 request/acknowledge handshake whose data is held stable while the request is
-high. The register port's core accesses use the handshake, so a reset of
-either side returns it to idle without replaying a transfer: the side in reset
-drops its request or acknowledge, and a new request starts only after the
-acknowledge has been seen low.
+high. The register port's core accesses use the handshake. A reset of either
+side returns it to idle without replaying a transfer, because the side in
+reset drops its request or acknowledge, and a new request starts only after
+the acknowledge has been seen low.
 
 Each domain's reset is taken through a ``reset_sync`` in that domain. Its
 output is asserted and released synchronously, two edges after the port
 changes, so no flop that stays live sees a reset arrive in the middle of a
-cycle. In ``test_mode`` the output follows the port directly. ASAP7 scan flops
-have no asynchronous clear, so all flops but the TAP's use a synchronous reset.
-The TAP controller, instruction register and MBIST mode bit use
-``DFFASRHQNx1_ASAP7_75t_R`` and are cleared asynchronously by ``jtag_trst_n``,
-so they are safe with ``jtag_tck`` stopped.
+cycle. In ``test_mode`` the output follows the port directly. Because ASAP7
+scan flops have no asynchronous clear, all flops but the TAP's use a
+synchronous reset. The TAP controller, instruction register and MBIST mode bit
+use ``DFFASRHQNx1_ASAP7_75t_R`` and are cleared asynchronously by
+``jtag_trst_n``, which keeps them safe with ``jtag_tck`` stopped.
 
 The core functional reset is the OR of ``core_rst_n`` low, ``noc_rst_n`` low
 and MBIST mode, each synchronized into ``core_clk``. The link state (credit
@@ -396,10 +405,10 @@ fabric functional reset is ``fab_rst_n`` low or MBIST mode synchronized into
 
 Read data of a load SRAM feeds the fabric read port (``fab_clk``) and the BIST
 comparator (``core_clk``). Each path passes a gate opened by the MBIST flag
-synchronized into its own clock, the comparator by the flag and the fabric port
-by its inverse, so in every mode one of them is held by case analysis and the
-SRAM read data forms no unsynchronized crossing. Store SRAM read data goes the
-same way (``core_clk`` in both uses).
+synchronized into its own clock. The comparator's gate is opened by the flag
+and the fabric port's by its inverse. In every mode one of the two is held by
+case analysis, and the SRAM read data forms no unsynchronized crossing. Store
+SRAM read data is gated the same way (``core_clk`` in both uses).
 
 Memories
 --------
@@ -438,51 +447,69 @@ Memories
      - 2
      - ``core_clk``
 
-The staging SRAMs are used as one 64 x 512 memory: data in the first, and
-address, mask, thread, slot and last in the low bits of the second. A beat
-goes straight to the port when the staging is empty and a write credit is in
-hand, and into the staging otherwise.
+The two staging SRAMs are used as one 64 x 512 memory. The first holds the
+data, and the low bits of the second hold the address, mask, thread, slot and
+last flag. A beat goes straight to the port when the staging is empty and a
+write credit is in hand, and into the staging otherwise.
 
 Floorplan
 ---------
 
+Partition
+~~~~~~~~~
+
 The partition is a portrait rectangle, 1.2 high to 1 wide, at 46%
 utilization (cells, taps and macros over the core). Its size follows from the
-plan of 26,000 cells: about 3,000 scan flops at 0.36 um2
-(``SDFHx1_ASAP7_75t_R``), 23,000 other cells at about 0.09 um2, and eight
-macros of 8.36 x 33.6 um (2,247 um2) give about 5,400 um2, so the core is about
-11,700 um2, or 99 x 119 um. The first synthesis sets the final figure, which
-the flow computes from the netlist. The fabric ports lie on the outer long
-edge and the spine ports (``ld_*``, ``st_*``, ``bist_*``, clocks and resets)
-on the inner long edge. The four load SRAMs stand in a row along the north
-edge and the four store SRAMs along the south edge, in pairs that face their
-pin edges toward a shared channel. The load crossbar lies between the spine
-pins and the load row, and the store crossbar between the store row and the
-spine pins. Signals use M1 to M6, and the supply pins are M6 straps.
+plan of 26,000 cells. About 3,000 scan flops at 0.36 um2
+(``SDFHx1_ASAP7_75t_R``), 23,000 other cells at about 0.09 um2 and eight
+macros of 8.36 x 33.6 um (2,247 um2) come to about 5,400 um2, so the core is
+about 11,700 um2, or 99 x 119 um. The first synthesis sets the final figure,
+which the flow computes from the netlist.
+
+The fabric ports lie on the outer long edge, and the spine ports (``ld_*``,
+``st_*``, ``bist_*``, clocks and resets) on the inner long edge. The four load
+SRAMs stand in a row along the north edge and the four store SRAMs along the
+south edge, in pairs whose pin edges face a common channel. The load crossbar
+is placed between the spine pins and the load row, and the store crossbar
+between the store row and the spine pins. Signals use M1 to M6, and the
+supply pins are M6 straps.
+
+Top
+~~~
 
 The top is a square of about 265 um. The partitions stand two on each side of
 a vertical spine 60 um wide, with a 12 um channel between the upper and lower
-ones and 6 um at the die edge. The spine and the edge were first 52 um and
-2 um. Global routing of that floorplan overflowed by 24,272 tracks, because
-2,747 nets had to pass the staging SRAMs on an edge with 2,581 tracks and the
-fabric port buffers crowded the 2 um strips at the die edge. With a 60 um
-spine and a 6 um edge the overflow fell to 184 tracks in the same trial. The upper-left copy is R0, the upper-right MY,
+ones and 6 um at the die edge. The upper-left copy is R0, the upper-right MY,
 the lower-left MX and the lower-right R180, so every outer edge faces the die
-edge. The network port takes the north edge of the spine, and the register
-port, TAP, resets and clocks its south edge. Each quadrant's fabric ports go
-to the die edge beside it, and scan ports to the die edge nearest their
+edge.
+
+The spine and the edge were first 52 um and 2 um. Global routing of that
+floorplan overflowed by 24,272 tracks, because 2,747 nets had to pass the
+staging SRAMs on an edge with 2,581 tracks and the fabric port buffers
+crowded the 2 um strips at the die edge. With a 60 um spine and a 6 um edge
+the overflow fell to 184 tracks in the same trial.
+
+The network port takes the north edge of the spine, and the register port,
+TAP, resets and clocks take its south edge. Each quadrant's fabric ports go to
+the die edge beside it, and the scan ports go to the die edge nearest their
 chains. The tracker sits at the north end of the spine beside the port
-registers, the two staging SRAMs stack in the middle (about y 89 to 187, with
-4 um between them, facing the channel and the quadrants' store rows), and the
+registers. The two staging SRAMs are stacked in the middle (about y 89 to 187,
+with 4 um between them), facing the channel and the quadrants' store rows. The
 queue SRAM sits at the south end beside the register port, MBIST controller
-and TAP. The SRAM column closes off the east half of the channel and of the
-north and south margins, so those areas have no rows: cells placed there
-could reach the spine only through 2 um gaps, which overflowed in global
-routing. This leaves
-logic room in front of each quadrant's spine pins, which lie between its two
-SRAM rows. The SRAMs' pin edges face the logic. Signals use M1 to M7. M8 and
-M9 carry only supply, fed from bumps on a 50 um pitch (5 x 5, alternating VDD
-and VSS), with the feed points across each bump's pad.
+and TAP.
+
+The SRAM column closes off the east half of the channel and of the north and
+south margins, and those areas have no rows. Cells placed there could reach
+the spine only through 2 um gaps, which overflowed in global routing. This
+leaves logic room in front of each quadrant's spine pins, which lie between
+its two SRAM rows. The SRAMs' pin edges face the logic.
+
+Supply grid
+~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry only supply, fed from bumps on a 50 um
+pitch (5 x 5, alternating VDD and VSS), with the feed points across each
+bump's pad.
 
 The M8 and M9 straps are 2 um wide and stand every 6.25 um for each rail.
 That pitch divides the bump pitch, so every 16 um pad lands on two or three
@@ -491,6 +518,9 @@ the pitch of the partitions' M6 supply pins, with a VDD strap over the middle
 of each partition. A partition's current enters the top's grid at the middle
 of each of its supply pins, and with M7 every 10.8 um that point lay 2.9 um of
 M6 from a strap, which took 9 mV. The spine has M5 and M6 straps every 5.4 um.
+
+Clock trees
+~~~~~~~~~~~
 
 The clock trees of the top are built with a skew limit of 40 ps. The network
 port registers must lie within 5% of the period (46.85 ps) of their mean
@@ -522,14 +552,14 @@ The drop limit of 3% holds at 1.25 times peak power. The workload run is the
 peak case (full-rate load and store streams in all quadrants with every fabric
 port busy), so the limit at the workload's power is 3% / 1.25 = 2.4%. The
 levels' drops add, so the top takes 2.1% and each partition 0.3%. The SRAMs
-count 1.8 mW (128 x 64), 3.0 mW (256 x 128) and 4.0 mW (64 x 256).
+are counted at 1.8 mW (128 x 64), 3.0 mW (256 x 128) and 4.0 mW (64 x 256).
 
 At the network port 609 ps of the 937 ps period lie outside the block, and
 the setup uncertainty takes 28 ps, which leaves 300 ps for the clock-to-output
 of a port register and its wire, or for the wire and setup of an input
 register. Port delays count from the mean clock arrival at the port
 registers, so the clock insertion delay is not part of this budget. Every
-network input is captured by a flop and every network output comes from a
+network input is captured by a flop, and every network output comes from a
 flop, both within about 20 um of the pin.
 
 Every partition input is registered at the partition's inner edge, and every

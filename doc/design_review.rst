@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it.
-Each finding below has the case that failed, its severity, the fix that the
-design now carries, and the bench run or layout run that covers it. Bench runs
-are named by their plusargs (``test=NAME``), as listed in the design
-description (``design.json``).
+This document lists the findings against the plan, read against the requirements.
+For each finding the tables give the case that failed, its severity, the fix
+that the design now carries and the bench run or layout run that covers it.
+Bench runs are named by their plusargs (``test=NAME``), which you find listed
+in the design description (``design.json``).
 
 Findings on the plan
 --------------------
@@ -21,8 +21,8 @@ Findings on the plan
      - covered by
    * - O1
      - Quadrant 0 loads 4 KB while quadrant 1 stores 4 KB. With one request
-       beat a cycle shared round robin, the load takes about 255 cycles and
-       the store runs at half rate.
+       beat a cycle, given round robin to load and store, the load takes about
+       255 cycles and the store runs at half rate.
      - high
      - A request beat carries a read half and a write half side by side,
        each with its own valid and credit counter.
@@ -113,8 +113,9 @@ Findings on the plan
      - With one feed point per bump the top's drop scales to about 2.1%,
        over a 1.9% share.
      - medium
-     - The drop is shared 2.1% top and 0.3% partition, feed points lie
-       across each bump's pad, and M8 and M9 carry wide straps.
+     - The drop is split into 2.1% at the top and 0.3% in the partition.
+       Feed points lie across each bump's pad, and M8 and M9 carry wide
+       straps.
      - static IR estimate on the first placed top, sign-off ``ir`` at both
        levels
 
@@ -164,8 +165,9 @@ Findings of the second reading
      - A write-mask bit stuck enabled passes March C-, because every March
        write enables all bits.
      - high
-     - The MBIST of the 32 quadrant SRAMs adds a mask test: background,
-       complement under alternating masks, read, then the inverse masks.
+     - The MBIST of the 32 quadrant SRAMs adds a mask test. It writes a
+       background, writes its complement under alternating masks and reads
+       it back, and then repeats this with the inverse masks.
      - ``test=mbist``
    * - R5
      - Rows of one load overlap in the buffer (row length 64, pitch 32). The
@@ -219,6 +221,6 @@ Findings of the design work
        global routing by 24,272 tracks, at the staging SRAMs, where 2,747
        nets cross an edge of 2,581 tracks, and in the strips at the die edge.
      - high
-     - The spine is 60 um wide and the die edge 6 um, which makes the die
-       about 265 um square.
+     - The spine is 60 um wide and the die edge 6 um, which makes the die a
+       square of about 265 um.
      - top global route with its congestion map

@@ -5,10 +5,8 @@ Blackcap-MDC (top level ``blackcap_mdc``) moves data between one mesh router
 stop and four quadrant buffers of 4 KB that the fabric reads and writes. The
 fabric writes transfer descriptors through a 32-bit register port. A load
 descriptor reads memory over the network and fills a quadrant buffer. A store
-descriptor drains a quadrant buffer and writes memory. This document gives
-every port and register, the link and descriptor formats, and the outcome of
-every case where requests meet on one address or resource. It is written so
-that you can verify the block from it alone.
+descriptor drains a quadrant buffer and writes memory. You can verify the
+block from this document alone.
 
 Clocks
 ------
@@ -82,9 +80,9 @@ Resets and test
      - 64
      - scan chain outputs
 
-Each reset must be held low for at least four cycles of its clock, and of
-``core_clk`` and ``fab_clk`` for ``noc_rst_n``. All resets are low together
-at power-up.
+Each reset must be held low for at least four cycles of its clock, and
+``noc_rst_n`` for at least four cycles of both ``core_clk`` and ``fab_clk``. All resets
+are low together at power-up.
 
 Network port
 ~~~~~~~~~~~~
@@ -217,7 +215,7 @@ buffer of quadrant N. The write port writes its store buffer.
    * - ``fab_qN_rd_addr``
      - in
      - 9
-     - word address, word w holds buffer bytes 8w to 8w+7
+     - word address (word w holds buffer bytes 8w to 8w+7)
    * - ``fab_qN_rd_valid``
      - out
      - 1
@@ -385,7 +383,7 @@ are acknowledged and ignored.
    * - 0x04
      - STATUS
      - R
-     - bit 0: core ready. bit 1: MBIST mode active
+     - core ready (bit 0) and MBIST mode active (bit 1)
    * - 0x05
      - ID
      - R
@@ -393,27 +391,30 @@ are acknowledged and ignored.
    * - 0x06
      - LINK_STATUS
      - R, core
-     - bit 0: a response arrived for a tag that was not in flight (sticky,
-       cleared by a core reset). Bits 15:8: reads in flight
+     - bit 0 is set when a response arrives for a tag that is not in
+       flight and stays set until a core reset. Bits 15:8 hold the reads in
+       flight
    * - 0x10 + t
      - THREAD_STATUS t
      - R, core
-     - bits 7:0: descriptors of thread t completed since the last core
-       reset, modulo 256. Bits 12:8: descriptors of thread t submitted and
-       not yet complete (0 to 16)
+     - bits 7:0 count the descriptors of thread t completed since the last
+       core reset, modulo 256. Bits 12:8 count the descriptors of thread t
+       submitted and not yet complete (0 to 16)
 
 DESC0 to DESC3 hold their values after a submit. A DESC3 write is
 acknowledged once the descriptor is in its thread queue. When a core reset
 comes between the two, the write is acknowledged after the reset and its
 descriptor is discarded with the rest of the queue, so THREAD_STATUS counts it
-neither pending nor complete. Registers marked
-*core* are read from the core domain, and so is a DESC3 write. These accesses
-are acknowledged only while the core is ready, which takes some fab_clk cycles
-for each access, and they wait while the core is in reset or MBIST mode. The
-other registers are acknowledged two fab_clk edges after ``reg_req`` is
-sampled high. The port ignores ``reg_req`` at the edge that ends the cycle in
-which ``reg_ack`` is high, so a registered master can lower it there. A
-``reg_req`` that is still high at the next edge starts the next access.
+neither pending nor complete.
+
+Registers marked *core* are read from the core domain, and so is a DESC3
+write. These accesses are acknowledged only while the core is ready, which
+takes some fab_clk cycles for each access, and they wait while the core is in
+reset or MBIST mode. The other registers are acknowledged two fab_clk edges
+after ``reg_req`` is sampled high. The port ignores ``reg_req`` at the edge
+that ends the cycle in which ``reg_ack`` is high, so a registered master can
+lower it there. A ``reg_req`` that is still high at the next edge starts the
+next access.
 
 Network link
 ------------
@@ -424,7 +425,7 @@ Request link
 The block holds one credit counter for each half of the request link. Both
 are 0 after ``noc_rst_n``, and the router stop gives its initial credits as
 credit pulses, at most one per cycle and half. A credit pulse adds one. A
-beat's half is sent only with a credit in hand, and sending takes one. A
+beat's half is sent only with a credit in hand, and sending it takes one. A
 counter holds at most 63 credits. The router stop must never return more
 credits than it has buffer space for.
 
@@ -463,8 +464,8 @@ In one beat, the buffer bytes may lie in two buffer rows only where no SRAM
 split at the buffer row boundary into two requests. A store write beat covers
 one memory chunk.
 
-The beat counts below are exact for the cases named and are checked by the
-bench. Others are only bounded.
+The beat counts below are exact for the cases named, and the bench checks
+them. Other cases are only bounded.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +481,7 @@ bench. Others are only bounded.
      - exactly 128
    * - store, one row, any alignment
      - one per memory chunk that the row touches
-   * - packed rows, load or store: ``row_len`` = 2^L and
+   * - packed rows, load or store, with ``row_len`` = 2^L and
        ``mem_stride`` = 2^S with L < S <= 4, ``buf_pitch`` = ``row_len``,
        ``mem_addr`` a multiple of ``row_len``
      - one per memory chunk that the rows touch (a load may split once more
@@ -489,7 +490,7 @@ bench. Others are only bounded.
      - the sum over the rows, each taken as one row
 
 For a load of one row, the read beats leave in order of memory address. The
-load address generator issues at most one read a cycle and the store side at
+load address generator sends at most one read a cycle and the store side at
 most one write a cycle, and both run together.
 
 Fill rate
@@ -517,7 +518,7 @@ descriptor starts only when the previous one of its thread has issued all its
 requests. It also waits for the previous one to complete when either of them is
 a store, or when both are loads into one quadrant whose buffer spans overlap.
 The span of a load is the buffer bytes from ``buf_offset`` to
-``buf_offset + (row_count - 1) * buf_pitch + row_len - 1``, modulo 4096; a
+``buf_offset + (row_count - 1) * buf_pitch + row_len - 1``, modulo 4096. A
 span of 4096 bytes or more overlaps every load of that quadrant.
 
 Threads are served round robin. Descriptors of different threads run in any
@@ -576,8 +577,8 @@ Resets
      - first transfer again
    * - ``core_rst_n``
      - every queued and running descriptor, its status, the tracker entries,
-       store beats not yet sent, LINK_STATUS bit 0. Kept: the buffers, both
-       credit counters, the tags in flight
+       store beats not yet sent and LINK_STATUS bit 0. The buffers, both
+       credit counters and the tags in flight are kept
      - responses that arrive during or after the reset for reads issued
        before it are dropped and their credits returned, and their tags
        become free when they arrive. The fabric ports keep working. Core
@@ -593,7 +594,7 @@ Resets
      - as for ``core_rst_n``, once the router stop has returned credits
    * - ``fab_rst_n``
      - the register port's access in progress (no ``reg_ack`` is given for
-       it), the fabric ports' reads in progress (their data is not
+       it) and the fabric ports' reads in progress (their data is not
        returned). A DESC3 write in progress is either queued once or not at
        all. DESC0 to DESC3 are cleared to 0
      - the core goes on with every queued descriptor
@@ -606,10 +607,10 @@ Resets
      - the TAP follows ``jtag_tms`` from the first ``jtag_tck`` edge after
        release
 
-``noc_rst_n`` may be asserted only when no read from this stop is left in the
-network: the router stop must be in reset too, and every earlier read must have
-been answered or discarded by the network. The block then has no way to tell
-an old response from a new one.
+You may assert ``noc_rst_n`` only when no read from this stop is left in the
+network. The router stop must be in reset too, and every earlier read must
+have been answered or discarded by the network, because after a link reset
+the block has no way to tell an old response from a new one.
 
 While a port's logic is in reset, the port accepts nothing: ``noc_rd_valid``,
 ``noc_wr_valid`` and ``noc_rsp_credit`` are low (except the credit returns for
@@ -636,8 +637,8 @@ The TAP follows 1149.1 with a 4-bit instruction register. Capture-IR loads
      - 1-bit bypass. While this instruction is current, MBIST mode is on
    * - MBIST_STATUS
      - 0b1001
-     - 37 bits, captured in Capture-DR: bit 0 done, bit 1 + k fail of macro
-       k
+     - 37 bits, captured in Capture-DR, with the done flag in bit 0 and the
+       fail flag of macro k in bit 1 + k
    * - BYPASS
      - 0b1111 and every other code
      - 1-bit bypass
@@ -647,15 +648,16 @@ instruction becomes current or ``jtag_trst_n`` is asserted. While it is on, the
 core and fabric logic is held in reset (the link state is kept), every port
 refuses transfers, and all 36 SRAMs are tested at once at ``core_clk``, with
 the fabric-side SRAM clocks switched to ``core_clk``. The test is March C-
-(ten operations on every word), followed on the 32 quadrant SRAMs, whose
-writes are bit-masked, by a mask test: the array is written with a
-background, then written with its complement under alternating mask bits and
-read back, then the same with the inverse masks. A macro fails when any read
+(ten operations on every word). On the 32 quadrant SRAMs, whose writes are
+bit-masked, a mask test follows. The array is written with a background, then
+written with its complement under alternating mask bits and read back, and
+then the same is done with the inverse masks. A macro fails when any read
 differs from the expected word.
 
-The done bit and fail bits are kept until the next MBIST_RUN, through leaving
-MBIST mode, and are cleared by ``core_rst_n`` or ``noc_rst_n``. Done rises within 20,000 core_clk cycles after Update-IR of
-MBIST_RUN. Leaving MBIST mode acts as a core and fabric reset.
+The done bit and fail bits are kept until the next MBIST_RUN, also through
+leaving MBIST mode, and are cleared by ``core_rst_n`` or ``noc_rst_n``. Done
+rises within 20,000 core_clk cycles after Update-IR of MBIST_RUN. Leaving
+MBIST mode acts as a core and fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -676,10 +678,10 @@ MBIST_RUN. Leaving MBIST mode acts as a core and fabric reset.
 Scan
 ----
 
-Scan uses mux-D flops stitched after placement into 64 chains: 9 in each
-quadrant (``scan_in`` and ``scan_out`` bits 9q to 9q+8) and 28 for the top's
-own flops (bits 36 to 63). The counts give chains of nearly equal length at
-both levels (about 250 flops each, none over 300). With ``test_mode`` and
+Scan uses mux-D flops, stitched after placement into 64 chains. Each
+quadrant has 9 (``scan_in`` and ``scan_out`` bits 9q to 9q+8), and the top's
+own flops have 28 (bits 36 to 63). These counts give chains of nearly equal
+length at both levels (about 250 flops each, none over 300). With ``test_mode`` and
 ``scan_en`` high, each chain shifts one bit per rising edge of its clocks. The
 TAP and the reset synchronizers are not on any chain. In functional use
 ``scan_out`` is not defined.

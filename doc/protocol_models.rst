@@ -5,17 +5,18 @@ Two Murphi models check the network link of Blackcap-MDC with Rumur. The
 message model (``model/murphi/link_messages.m``) follows reads, write beats,
 responses and credits between the block and the router stop one message at a
 time, across core and link resets. The cycle model
-(``model/murphi/response_pipeline.m``) follows the response pipeline of the
-design specification edge by edge, from capture at the port to the SRAM write,
-together with the read-issue side that allocates tags and writes tracker
-entries. Both models are small enough to be checked exhaustively in seconds,
-and the sizes are chosen so that tags, credits and slots are reused.
+(``model/murphi/response_pipeline.m``) follows the response pipeline of
+*Blackcap-MDC design specification*, section Response pipeline, edge by edge,
+from capture at the port to the SRAM write, together with the read side that
+allocates tags and writes tracker entries.
+Both models are small enough to be checked exhaustively in seconds, and their
+sizes are chosen so that tags, credits and slots are reused.
 
 Running the models
 ------------------
 
-You build each configuration in a scratch directory (here ``build/models``)
-with these commands, run from the top of the checkout:
+Run these commands from the top of the checkout to build and check each
+configuration in a scratch folder (here ``build/models``):
 
 .. code-block:: sh
 
@@ -54,8 +55,8 @@ with these commands, run from the top of the checkout:
    grep -q "beat of a read from before the core reset steered" $W/pipeline_v2.log
 
 A verifier exits with 0 when it finds no error. The three rule-breaking
-configurations must fail, and the ``grep`` lines check that each fails with
-its own counterexample. The error trace is at the top of the log.
+configurations must fail, and the ``grep`` lines check that each of them fails
+with its own counterexample. You find the error trace at the top of the log.
 
 Message model
 -------------
@@ -89,12 +90,19 @@ router stop, which then owes the block its full credits again. With
 this stop. With it false the reads held by the memory survive the reset and
 are answered afterwards.
 
-The model leaves out the store staging, the router stop's request buffer (a
-read and a write pass the router stop in the step that sends them), the
-order of writes in the network, the response pipeline latency, the length of
-a core reset, MBIST mode and the fabric reset, zero-length descriptors, and
-queue entries beyond the slots. Round robin is replaced by a free choice of
-thread.
+The model leaves out:
+
+* the store staging
+* the router stop's request buffer (a read and a write pass the router stop
+  in the step that sends them)
+* the order of writes in the network
+* the response pipeline latency
+* the length of a core reset
+* MBIST mode and the fabric reset
+* zero-length descriptors
+* queue entries beyond the slots
+
+Round robin is replaced by a free choice of thread.
 
 Cycle model
 -----------
@@ -120,7 +128,7 @@ value from the values before the edge.
    * - 8
      - SRAM write, beat retired on its slot's outstanding counter
 
-The issue side has one load address generator. It takes a started descriptor
+The read side has one load address generator. It takes a started descriptor
 and sends one read per edge while it holds a read credit and the pool has a
 tag, picking the lowest free tag. The read leaves the port, sets the tag in
 flight, writes the tracker entry and counts the beat at the same edge. The
@@ -138,9 +146,9 @@ its read leaves.
 The model has one thread and leaves out stores, the write half,
 ``noc_rst_n`` and the data bytes. A beat carries its read's identity (slot and
 beat index) instead of data. A core reset may last a single edge, and a read
-may leave at the first edge after it. Both are looser than the interface
-specification (Resets), so the model covers more cases than the design can
-meet.
+may leave at the first edge after it. Both are looser than *Blackcap-MDC
+interface*, section Resets, so the model covers more cases than the design
+can meet.
 
 ``VARIANT`` selects a design that breaks one of the rules below, so that its
 counterexample can be shown. Variant 1 returns a tag to the pool at capture.
@@ -233,10 +241,10 @@ Properties
      - both
 
 Deadlock freedom is a Rumur ``liveness`` property, which requires a state
-satisfying it to be reachable from every reachable state. A reset would make
-it hold trivially, so the resets are enabled only while a checker flag is
-set, and a rule clears the flag at any point. From every state with the flag
-clear, idle must be reached by traffic alone.
+satisfying it to be reachable from every reachable state. Because a reset
+would make it hold trivially, the resets are enabled only while a checker flag
+is set, and a rule clears the flag at any point. From every state with the
+flag clear, idle must be reached by traffic alone.
 
 Results
 -------
@@ -330,12 +338,12 @@ tag 1, which is in flight and not stale, and is steered by the new load's
 entry, so the new load is filled with data from the old address and counted
 complete.
 
-In the bench you reproduce it with a router stop that breaks the integration
-rule on purpose. Issue one load, hold its response in the router stop, pulse
-``noc_rst_n`` and return the credits. Issue a load from another address that
-receives the same tag, and deliver the held response before the new one. The
-buffer then holds the old address's bytes. The test is expected to fail in
-this way, and the bench's router stop must carry an assertion that
+You can reproduce it in the bench with a router stop that breaks the
+integration rule on purpose. Start one load, hold its response in the router
+stop, pulse ``noc_rst_n`` and return the credits. Start a load from another
+address that receives the same tag, and deliver the held response before the
+new one. The buffer then holds the old address's bytes. The test is expected
+to fail in this way, and the bench's router stop must carry an assertion that
 ``noc_rst_n`` falls only with no read of the stop outstanding.
 
 Tag reused before its lookup
@@ -368,8 +376,8 @@ the beat is written into the buffer and retired on a slot that the next
 descriptor may already use.
 
 To reproduce it, sweep the assertion of ``core_rst_n`` across the cycles
-around a read issue, one ``core_clk`` cycle at a time, with the router stop
-answering at once. In every run ``noc_rd_valid`` must be low from the first
+around the one in which a read leaves, one ``core_clk`` cycle at a time, with
+the router stop answering at once. In every run ``noc_rd_valid`` must be low from the first
 cycle of the internal core reset, no byte of the load buffer may change after
 the reset, and LINK_STATUS bits 15:8 must return to 0 with every read credit
 back.

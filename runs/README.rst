@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something, named by its record.
-Slack is setup at the slow corner (SS) in the functional mode, on
-``core_clk``, with 5% derates and the uncertainty of the constraints. Until
-the clock tree is built, clocks are ideal and wires are estimated. Area is the
-standard cell area placed in the core (macros and taps aside).
+Each row is one run of the flow that decided something. The first column
+names its record, where you find the cause and the fix. Slack is setup at the
+slow corner (SS) in the functional mode, on ``core_clk``, with 5% derates and
+the uncertainty of the constraints. Until the clock tree is built, clocks are
+ideal and wires are estimated. Area is the standard cell area placed in the
+core (macros and taps aside).
 
 .. list-table::
    :header-rows: 1

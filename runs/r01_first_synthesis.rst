@@ -14,6 +14,6 @@ The top synthesized with the partitions as blocks gave 28,501 cells, of which
 difference lies in the wide pipeline registers of the network port, the
 response steering, the store staging and both address generators.
 
-The scan chain counts were re-derived from these flop counts: 9 chains a
-partition and 28 at the top give chains of about 250 flops, within 5% of each
-other and under 300.
+The scan chain counts were derived again from these flop counts. With 9
+chains a partition and 28 at the top, the chains hold about 250 flops each,
+within 5% of each other and under 300.

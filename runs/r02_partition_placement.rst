@@ -9,12 +9,13 @@ such a gate whatever its select holds. Case analysis on the MBIST flag and on
 ``test_mode`` therefore left both clocks live at the SRAM clock pins and the
 raw reset ports live at thousands of flops.
 
-The constraints first stopped the unused clock at the SRAM clock pins. The
-RTL then built the clock multiplexer and the bypass from kit AND-OR cells,
-which case analysis cuts cleanly.
+As a first fix, the constraints stopped the unused clock at the SRAM clock
+pins. The RTL then built the clock multiplexer and the bypass from kit AND-OR
+cells, which case analysis cuts cleanly.
 
-A second fault of the first run was one tie cell for every scan input held
-at a constant, 4,021 in all. Tie cells are now shared by place.
+The first run also placed one tie cell for every scan input held at a
+constant, 4,021 in all. Nearby loads now take their constant from one tie
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ at a constant, 4,021 in all. Tie cells are now shared by place.
      - 49.5%
      - +87.9 ps
      - +1,206 ps
-   * - tie cells shared, core sized for 6.6% growth
+   * - one tie cell for nearby loads, core sized for 6.6% growth
      - 19,591
      - 46.15%
      - +151.9 ps
@@ -45,4 +46,4 @@ at a constant, 4,021 in all. Tie cells are now shared by place.
      - +54.0 ps
      - +1,201.8 ps
 
-Hold, the clock tree and routing were not run.
+Hold, the clock tree and routing were not run in these placements.

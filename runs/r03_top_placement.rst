@@ -1,12 +1,13 @@
 Top placement
 =============
 
-The top was placed with the four partitions as blocks from their placed
-views. Without setup repair in placement it missed the core clock by 103 ps.
-With repair in the functional mode alone it met func (+74.3 ps) but left the
-MBIST mode at -497.8 ps, on a chain of buffers from a March data register to
-the 256 data pins of a staging SRAM, because the MBIST paths had been sized
-for area. Placement now repairs the functional and the MBIST modes together.
+The top was placed with the four partitions as blocks, taken from their
+placed views. Without setup repair in placement it missed the core clock by
+103 ps. With repair in the functional mode alone it met func (+74.3 ps) but
+left the MBIST mode at -497.8 ps. The failing path was a chain of buffers from
+a March data register to the 256 data pins of a staging SRAM, because the
+MBIST paths had been sized for area. Placement now repairs the functional and
+the MBIST modes together.
 
 .. list-table::
    :header-rows: 1

@@ -3,10 +3,10 @@ Partition route
 
 These are the first runs of ``mdc_quadrant`` from its placement to GDS,
 with setup and hold repaired at SS and FF in all four modes after the clock
-tree. Slack is the flow's own, from extraction at the finish stage unless
+tree. Slack is the flow's own, from extraction at the finish stage, unless
 the row names an earlier stage. A whole run from synthesis to the views and
-both equivalence checks takes about four minutes on four threads, and two
-runs from the same inputs gave the same DEF.
+both equivalence checks takes about four minutes on four threads. Two runs
+from the same inputs gave the same DEF.
 
 The first tree hung the SRAM clock pins and the clock mux inputs on leaf
 nets of the register tree. Each mux (an ``AO22x1``) then drove four SRAM
@@ -17,12 +17,13 @@ clock pins across the core, and the load SRAMs' read clock arrived late::
 
 The MBIST mode missed setup by 458.4 ps, and the store SRAMs' write pins
 missed hold by up to 787.1 ps, which 3,049 hold buffers did not mend. Each
-mux now stands in the middle of its four SRAM pins with a ``BUFx12`` there.
+mux is now placed in the middle of its four SRAM pins, with a ``BUFx12``
+beside it.
 
 Detailed routing then left 585 violations, all on M4 and V4 at x = 33.1 um,
 the pin edge of the two SRAMs placed at 33.127 um. An M5 track ran 5 nm
 inside that edge, and the router reached the pins across the SRAM's supply
-pins (``Short`` with ``VDD`` and ``VSS`` on M4). The macro stage now steps
+pins (``Short`` with ``VDD`` and ``VSS`` on M4). The macro stage now moves
 every SRAM so that its pin edge lies midway between two M5 tracks, and
 routing closes with no violation.
 
@@ -33,7 +34,7 @@ lockup latches, so every scan port stays on core_clk.
 
 Sign-off then found four faults that the flow's own timing did not show:
 
-* The tie cells of the flops kept off the chains shared their names with
+* The tie cells of the flops kept off the chains had the same names as
   their nets. Yosys refused the netlist, and the nets had no parasitics.
   The nets now have names of their own.
 * Three SRAM clock pins hung straight on one leaf net slowed its flops'
@@ -105,10 +106,10 @@ Sign-off of the last layout, in parts, gave:
      - 5 pass, frozen not applicable
      - size, structure, equiv, crossings and rtl
 
-The whole run before the last two fixes passed drc, lvs, gatesim, bench and
-coverage as well. It failed mutants (16 of 30 caught, against 85%), which
-the benches decide, and record, since ``runs/signoff.csv`` has no row for
-the partition yet.
+The whole run before the last two fixes also passed drc, lvs, gatesim, bench
+and coverage. It failed mutants (16 of 30 caught, against 85%), which the
+benches decide. It also failed record, because ``runs/signoff.csv`` has no
+row for the partition yet.
 
 The cells, taps and SRAMs take 48.9% of the core after routing, against
 46.2% after placement, so the floorplan check fails utilization on the

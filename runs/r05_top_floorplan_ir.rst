@@ -1,9 +1,9 @@
 Top floorplan and IR drop
 =========================
 
-The placed top of the first runs was 249.752 x 247.660 um, not square. The
-die is now square on its longer side, with the partitions centred from north
-to south. With the routed partition at 96.66 x 115.56 um the die is
+The placed top of the first runs was 249.752 x 247.660 um, which is not
+square. The die is now a square on its longer side, with the partitions
+centred from north to south. With the routed partition at 96.66 x 115.56 um the die is
 249.32 x 249.32 um and the core 247.158 x 247.050 um at 1.08 um, with 915
 rows. The north and south margins are 3.104 and 3.120 um, the channel
 11.976 um and the spine 52 um.
@@ -48,15 +48,32 @@ rows. The north and south margins are 3.104 and 3.120 um, the channel
      - 131.940, 1.104
      - 148.660, 85.104
 
-The first square die lifted the upper partitions onto the M4 pitch and left
-a channel of 12.024 um, and the tracker 0.030 um past the core. Both are now
-rounded down onto that pitch before they are placed.
+The first square die lifted the upper partitions onto the M4 pitch, which
+left a channel of 12.024 um and the tracker 0.030 um past the core. Both are
+now rounded down onto that pitch before they are placed.
 
-Pins by edge: 661 north (635 ``noc_*`` and 26 scan), 354 west and 354 east
-(159 fabric and 18 scan beside each partition), 114 south. The floorplan
-checks pass (7 of 7). Cells fill 56.9% of the spine's free area
-(4,577.4 um2 of cells and taps beside 4,797.6 um2 of SRAMs), 46.3% of the
-west half of the channel and 40.7% of the east half.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - of which
+   * - north
+     - 661
+     - 635 ``noc_*`` and 26 scan
+   * - west
+     - 354
+     - 159 fabric and 18 scan beside each partition
+   * - east
+     - 354
+     - 159 fabric and 18 scan beside each partition
+   * - south
+     - 114
+     - 
+
+The floorplan checks pass (7 of 7). Cells fill 56.9% of the spine's free
+area (4,577.4 um2 of cells and taps beside 4,797.6 um2 of SRAMs), 46.3% of
+the west half of the channel and 40.7% of the east half.
 
 Scan
 ----
@@ -78,7 +95,8 @@ IR drop
 
 The first estimate used the grid of the first floorplan, with M8 and M9
 straps 1.6 um wide at 21.6 um. Under 16 um pads on a 50 um pitch, nine of the
-25 bumps had no crossing of their rail's straps, and the others one each::
+25 bumps had no crossing of their rail's straps, and each of the others had
+one::
 
     result ir_estimate: 9 bumps land on no strap crossing of their net
     result ir_estimate: VDD worst drop 49.55 mV (7.08%), mean 44.17 mV, at rebuffer11138 at 101.3040 247.5900; 8 feed points
@@ -109,5 +127,6 @@ four crossings of its own rail::
      - 10.5 mV (1.50%)
 
 Each partition draws 24.86 mW (10.46 mW of cells at the estimated activity
-and 14.40 mW of SRAMs). The estimate is at placement, without clock trees, so
-the clock networks count only their pins. Sign-off's ``ir`` check was not run.
+and 14.40 mW of SRAMs). The estimate is made at placement, without clock
+trees, so the clock networks count only their pins. Sign-off's ``ir`` check
+was not run.

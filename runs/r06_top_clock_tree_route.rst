@@ -9,8 +9,8 @@ own registers. The spine SRAMs' clock pins were hung on leaf nets of the
 register tree, 7 to 10 um from their drivers.
 
 The first trees were built on the views of the placed partition, whose clock
-pins carry the load of all its flops. Those pins saw slews of 380 to 645 ps.
-With the routed views the largest slew at a register is 44 ps.
+pins carry the load of all its flops, and those pins saw slews of 380 to
+645 ps. With the routed views the largest slew at a register is 44 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,10 @@ places:
   logic that placement put into the east half of the channel (3,234 cells)
   reaches the spine through that gap.
 
-Trials on the same netlist follow. Those with the 2 um edge were routed from
-the same clock tree, the others were run from the floorplan. The edge is the
-space between a partition and the west or east die edge.
+The table below lists trials on the same netlist. Those with the 2 um edge
+were routed from the same clock tree, and the others were run from the
+floorplan. The edge is the space between a partition and the west or east die
+edge.
 
 .. list-table::
    :header-rows: 1

@@ -57,8 +57,26 @@ end at y 126.696 and the upper ones start at 138.672, so the channel is
 The channel east of the staging SRAMs and the north and south margins east
 of the tracker and the queue SRAM have no rows (120 rows cut, between the
 spine's east edge and the die edge strip). The floorplan checks pass (7 of
-7). Pins by edge: 663 north (635 ``noc_*`` and 28 scan), 354 west and 354
-east, 112 south.
+7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - of which
+   * - north
+     - 663
+     - 635 ``noc_*`` and 28 scan
+   * - west
+     - 354
+     - 
+   * - east
+     - 354
+     - 
+   * - south
+     - 112
+     - 
 
 At detailed placement cells fill 42.2% of the spine's free area (4,635.9 um2
 of cells and taps beside 4,797.6 um2 of SRAMs), 17.0% of the west half of
@@ -76,10 +94,10 @@ over the SRAMs on M6, and *Top clock tree and global route* counted 3,234
 spine cells placed in it.
 
 The same holds for the north and south margins east of the spine, behind the
-tracker and the queue SRAM: at placement they held 1,238 cells (mostly
-``u_rsp_steer`` and ``u_noc_port``) and 1,210 cells (``u_reg_port`` and
-``u_thread_seq``). Once the channel was cleared, the last overflow stood in
-the gaps at the tracker's and the queue's east edges.
+tracker and the queue SRAM. At placement the north margin held 1,238 cells
+(mostly ``u_rsp_steer`` and ``u_noc_port``) and the south margin 1,210 cells
+(``u_reg_port`` and ``u_thread_seq``). Once the channel was cleared, the last
+overflow stood in the gaps at the tracker's and the queue's east edges.
 
 All three areas are now left without rows, so that no cell, tap or end cap
 stands there, and their logic is placed in the spine beside its pins. A soft
@@ -88,8 +106,8 @@ global placer out, but repair and legalization still put 390 cells there,
 most of them buffers.
 
 Two other changes went in with it. Repair on the global routes had added
-8,204 buffers on 7,367 nets that run over the partitions, against crosstalk,
-which sign-off does not judge. The incremental route after it then failed
+8,204 buffers against crosstalk, which sign-off does not judge, on 7,367 nets
+that run over the partitions. The incremental route after it then failed
 with congestion all along the spine (6,586 in the router's congestion
 total). The router's repair is now told to leave such nets alone (see
 *Blackcap-MDC tools*). The first detailed route left one spacing violation
@@ -192,16 +210,16 @@ budgets count from the mean clock arrival. In sign-off's worst path at FF
 the register behind ``noc_rd_credit`` is clocked 24 ps after the pin that
 stands for the mean, and the input's path takes 27 ps. Timed at FF alone, with
 the constraints read after the SPEF, the flow's database showed the same
-misses: 151 ends, all behind input ports (141 ``noc_rsp_data``, 7
+misses at 151 ends, all behind input ports (141 ``noc_rsp_data``, 7
 ``noc_rsp_tag``, ``noc_rd_credit`` at -12.1 ps, ``noc_rsp_valid`` and
 ``noc_wr_credit``).
 
 A routed ECO stage (``flow/route_eco.tcl``) now runs between detailed routing
-and finish. It extracts the routes, times every mode at SS and FF with the
-constraints read after the extraction, and puts ``BUFx2_ASAP7_75t_R`` cells
-beside the register of each input path under the margin at FF, one more in
-each pass, for four passes at most. Only the new buffers are legalized, and
-the nets that they touch are routed again.
+and finish. It extracts the routes and times every mode at SS and FF with the
+constraints read after the extraction. It then places ``BUFx2_ASAP7_75t_R``
+cells beside the register of each input path under the margin at FF, one more
+in each pass, for four passes at most. Only the new buffers are legalized,
+and the nets that they touch are routed again.
 
 With a margin of 10 ps it added 514 buffers over 285 paths, and sign-off
 still found three ends at FF short by up to 6.4 ps and one at TT by 0.2 ps
@@ -254,9 +272,29 @@ aside). The routes are 499,489 um long, and the router left no violation.
 The GDS takes each partition's layout from the routed partition. The
 fakeram SRAMs have no layout in the kit and stay as their LEF views.
 
-Run times on four threads: global placement 20 s, scan 7 s, detailed
-placement 15 s, clock trees 158 s, global route 76 s, detailed route 40 s,
-routed ECO 91 s, finish 24 s.
+Run times on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - global placement
+     - 20
+   * - scan
+     - 7
+   * - detailed placement
+     - 15
+   * - clock trees
+     - 158
+   * - global route
+     - 76
+   * - detailed route
+     - 40
+   * - routed ECO
+     - 91
+   * - finish
+     - 24
 
 IR drop
 -------
@@ -296,32 +334,32 @@ database with the routed ECO at a margin of 20 ps.
    * - check
      - result
      - figure
-   * - logic: size, structure, equiv, rtl, crossings
+   * - logic (size, structure, equiv, rtl, crossings)
      - pass
      - 
-   * - layout: placement, grid, macros, routing, power
+   * - layout (placement, grid, macros, routing, power)
      - pass
      - 244.1 mW at the workload
-   * - layout: ir
+   * - layout (ir)
      - fail
      - VDD 3.48% (24.4 mV at ``u_quad3``), VSS 3.80% (26.6 mV at
        ``u_quad1``), against 2.1%
-   * - timing: parasitics, corners, constrained, exceptions
+   * - timing (parasitics, corners, constrained, exceptions)
      - pass
      - 
-   * - timing: clocks
+   * - timing (clocks)
      - pass
      - clock skew 56.7 ps, port skew 26.7 ps, clock slew 27.4 ps, latency
        539.1 ps
-   * - timing: slack
+   * - timing (slack)
      - fail
      - setup +39.7 ps (SS), +126.7 ps (TT), +169.7 ps (FF). Hold +19.2 ps
        (SS), +0.4 ps (TT), -6.2 ps (FF) at 3 ends (``noc_rsp_data[9]``,
        ``[109]``, ``[201]``), in every mode
-   * - timing: electrical
+   * - timing (electrical)
      - fail
      - slew 38 pins at SS and 11 at TT over 320 ps, up to 517.0 ps
-   * - timing: sdc
+   * - timing (sdc)
      - fail
      - the scan outputs had no ``[[timing.port]]`` for the functional,
        capture and MBIST modes
@@ -355,5 +393,5 @@ read data, the MBIST results and the scan inputs of the partitions, each
 with its reason, and an entry for the span registers of the thread
 sequencer in MBIST mode.
 
-Not run: drc, lvs and the other groups of sign-off. The IR estimate was not
-run again with the partitions at their sign-off power.
+Drc, lvs and the other groups of sign-off were not run. The IR estimate was
+not run again with the partitions at their sign-off power.

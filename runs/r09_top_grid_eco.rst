@@ -2,7 +2,7 @@ Top grid, clock skew and routed ECOs
 ====================================
 
 The build folder was empty at the start of this run, so both levels were
-rebuilt from synthesis. The partition came out as before: its finish stage
+rebuilt from synthesis. The partition came out as before. Its finish stage
 read +52.7 ps of setup at SS and +9.0 ps of hold at FF, and its whole
 sign-off run again ended in SIGNOFF PASS (28 passed).
 
@@ -69,11 +69,13 @@ stages and the finish stage timed every scene but the first on estimated
 wires before. They now read the SPEF by name. The routed ECO is two
 stages:
 
-* ``route_eco`` at FF alone, as sign-off times it: a buffer at the pin of
-  every register or partition input whose path from a port is under 12 ps
-  of hold, and of every other path that misses hold;
-* ``slew_eco`` at SS: slews, also on the nets that case analysis holds in
-  every mode, then the last setup misses by cell sizes and thresholds.
+* ``route_eco`` works at FF alone, as sign-off times it. It puts a buffer at
+  the pin of every register or partition input whose path from a port is
+  under 12 ps of hold, and at the end pin of every other path that misses
+  hold.
+* ``slew_eco`` works at SS. It mends slews, also on the nets that case
+  analysis holds in every mode, and then the last setup misses by cell sizes
+  and thresholds.
 
 .. list-table:: Routed top from the same placement, flow's own timing
    :header-rows: 1
@@ -106,10 +108,20 @@ bypass of both levels into partition flops took 159 ps over one core_clk
 period. Each level bounds its own part of such a path to one period, so
 the flat constraints now bound the whole path by the sum of the two.
 
-The flat check was seen to fail on bad inputs: with the core_clk period cut
-to 700 ps in a scratch copy of the constraints (``6 passed, 3 failed``),
-with 20 nets taken out of the partition's SPEF (80 unannotated drivers,
-``8 passed, 1 failed``) and with a missing SPEF (``0 passed, 6 failed``).
+The flat check was seen to fail on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - core_clk period cut to 700 ps in a scratch copy of the constraints
+     - ``6 passed, 3 failed``
+   * - 20 nets taken out of the partition's SPEF (80 unannotated drivers)
+     - ``8 passed, 1 failed``
+   * - SPEF missing
+     - ``0 passed, 6 failed``
+
 The clock report failed on a clock with no sinks.
 
 Final top
@@ -118,13 +130,29 @@ Final top
 The final top was built from the commit that set M7 to 5.4 um. Its finish
 stage reads +17.7 ps of setup at SS and +9.8 ps of hold at FF in every
 mode. The routed ECO added 3 hold buffers, and the slew stage mended 37
-pins over the limit. ``make flat-timing`` on it passed all 19 checks: setup
-+21.1 ps at SS and +115.1 ps at TT, hold +9.0 ps at FF and +16.5 ps at TT,
-with every net of both levels annotated. The 633 network port registers lie
--3.7 to +12.9 ps about their mean clock arrival at SS and -3.0 to +12.4 ps
-at FF (``make clock-report``). ``make tests`` passed on the final netlists:
-the four-state reset check (1,160 checks), MBIST from the TAP (all 36
-macros, done within 2,679 core cycles), the stuck-mask MBIST, the SLVT share
-(0.1% and 4.3%) and the scan shift through all 64 chains.
+pins over the limit. ``make flat-timing`` on it passed all 19 checks, with
+every net of both levels annotated. It gave setup +21.1 ps at SS and
++115.1 ps at TT, and hold +9.0 ps at FF and +16.5 ps at TT. The 633 network
+port registers lie -3.7 to +12.9 ps about their mean clock arrival at SS and
+-3.0 to +12.4 ps at FF (``make clock-report``).
 
-The whole sign-off run of this top is described in ``runs/r10_signoff.rst``.
+``make tests`` passed on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - result
+   * - four-state reset check
+     - pass (1,160 checks)
+   * - MBIST from the TAP
+     - pass (all 36 macros, done within 2,679 core cycles)
+   * - stuck-mask MBIST
+     - pass
+   * - SLVT share
+     - pass (0.1% and 4.3%)
+   * - scan shift
+     - pass (all 64 chains)
+
+The whole sign-off run of this top is described in *Whole sign-off runs on
+the rebuilt levels*.

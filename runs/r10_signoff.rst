@@ -4,15 +4,33 @@ Whole sign-off runs on the rebuilt levels
 The partition and then the top were each run through the whole sign-off,
 one after the other, on the layouts rebuilt in run r09.
 
-The partition's run ended in SIGNOFF PASS: 28 checks passed, and frozen,
+The partition's run ended in SIGNOFF PASS. It passed 28 checks, and frozen,
 antenna, rebuilt, levels, goals and faults had nothing to judge. Its figures
-match the run before: setup +58.2 ps at SS, hold +7.6 ps at FF, 49.31 mW at
-the workload and a drop of 0.241%.
+match the run before, with setup +58.2 ps at SS, hold +7.6 ps at FF,
+49.31 mW at the workload and a drop of 0.241%.
 
 The top's run was started on the final top of run r09. It ended in
-SIGNOFF FAIL with 26 checks passed. Its figures: setup +23.9 ps at SS, hold
-+7.3 ps at FF, 28,867 cells at synthesis, die 70,395 um2 and core
-69,201 um2. Mutants came to 27 of 30 and 20 of 20.
+SIGNOFF FAIL with 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS
+     - +23.9 ps
+   * - hold at FF
+     - +7.3 ps
+   * - cells at synthesis
+     - 28,867
+   * - die
+     - 70,395 um2
+   * - core
+     - 69,201 um2
+   * - mutants
+     - 27 of 30 and 20 of 20
+
+It failed these checks:
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +45,7 @@ SIGNOFF FAIL with 26 checks passed. Its figures: setup +23.9 ps at SS, hold
    * - ir
      - ``fail pending/*: nothing fails under the pending row blackcap_mdc:ir``
      - the drop items passed at 1.48% (VDD) and 1.81% (VSS), but without the
-       partitions' power: with levels failed, the run counted each partition
+       partitions' power. With levels failed, the run counted each partition
        at its Liberty's power alone (power 47.5 mW against 244.8 mW). The
        clean run below counted them
    * - drc
@@ -47,7 +65,7 @@ DRC at the SRAM pins
 The deck ran on 146 of the die's 729 windows. In the window GDS at
 (79.55, 114.73), inside ``u_quad2``, the two M4 shapes are the SRAM's signal
 pin (to x 79.548) and a shape of the partition's routing from 79.579 to
-79.625, that is 55 to 101 nm inside the SRAM. The kit's LEF of
+79.625, which lies 55 to 101 nm inside the SRAM. The kit's LEF of
 ``fakeregfile_128x64`` obstructs M4 only from 0.1 um, so the router may draw
 there, and its own rules passed the shape. At the top's own SRAMs
 (``u_thread_seq.u_queue.u_macro`` at x 143.94, ``u_txn_tracker.u_entries``
@@ -67,14 +85,14 @@ Rebuild from a clean checkout
 ``make signoff`` was also run in a fresh clone of commit ``133ed50``, which
 holds the same flow as this build. It rebuilt both levels with the same
 final netlists, DEFs and top SPEF as this build, byte for byte. The
-partition's run in it ended in SIGNOFF PASS (27 passed; lock had nothing to
-judge outside this checkout). The top's run ended in SIGNOFF FAIL with 27
+partition's run in it ended in SIGNOFF PASS (27 passed, and lock had nothing
+to judge outside this checkout). The top's run ended in SIGNOFF FAIL with 27
 passed, levels among them, and failed drc (the same M4.S.2 markers) and
 record (no row for the top at that commit). It counted each partition at the
 49.31 mW of its own run, 244.8 mW in all, and ir passed at 1.77% (VDD, at
 the tracker's SRAM) and 2.06% (VSS, at the supply pins of ``u_quad1``)
 against 2.1%. Setup, hold, cells and areas were the same as above.
 
-The top's figures in ``runs/signoff.csv`` were written by ``--record`` runs:
-bench, size, placement, routing, slack and sdc on this build, and power in
-the clean clone, where the partitions' power counts.
+The top's figures in ``runs/signoff.csv`` were written by ``--record`` runs.
+Bench, size, placement, routing, slack and sdc were recorded on this build,
+and power in the clean clone, where the partitions' power counts.

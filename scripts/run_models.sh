@@ -6,7 +6,8 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-# Build and run one configuration; expect pass or a named counterexample
+# Build, run and judge one configuration
+# An empty expect wants no error, and any other text names the counterexample.
 run_model() {
   local name=$1 source=$2 expect=$3
   echo "model $name: building"
@@ -36,6 +37,7 @@ sed 's/^  NOC_RESET_RULE: true;/  NOC_RESET_RULE: false;/' model/murphi/link_mes
 sed 's/^  VARIANT: 0;/  VARIANT: 1;/' model/murphi/response_pipeline.m > "$out/pipeline_v1.m"
 sed 's/^  VARIANT: 0;/  VARIANT: 2;/' model/murphi/response_pipeline.m > "$out/pipeline_v2.m"
 
+# Run every configuration
 run_model link_messages model/murphi/link_messages.m ""
 run_model link_order "$out/link_order.m" ""
 run_model link_norule "$out/link_norule.m" "stale response steered by the entry of a reused tag"

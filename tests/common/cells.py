@@ -1,4 +1,4 @@
-# Cell library of the kit for netlist simulation
+# Kit cell library for netlist simulation
 
 import os
 import re
@@ -6,10 +6,10 @@ from pathlib import Path
 
 from simulation import KIT_CELL_FILES, CheckError, require_file, say
 
-# Physical cells without ports, which a placed netlist holds
+# Add the portless cells of placed netlists
 KIT_FILES = KIT_CELL_FILES + ["empty.v"]
 
-# The netlists mix three thresholds, and the kit models only the RVT cells
+# Copy every model for three thresholds, because the kit models only the RVT cells
 THRESHOLDS = ["R", "L", "SL"]
 
 BLOCK = re.compile(r"^(primitive|module)\s+(\w+)(.*?)^end\1\b", re.S | re.M)
@@ -24,6 +24,8 @@ def build_cell_library(out_dir):
     if not flow_home:
         raise CheckError("FLOW_HOME is not set")
     folder = Path(flow_home) / "platforms" / "asap7" / "verilog" / "stdcell"
+
+    # Collect primitives and cell modules
     primitives = []
     modules = []
     for name in KIT_FILES:
@@ -36,6 +38,7 @@ def build_cell_library(out_dir):
     if not modules:
         raise CheckError(f"no cell models found in {folder}")
 
+    # Rename every cell for each threshold
     lines = ["`timescale 1ns/10ps"]
     lines += [body for _, body in primitives]
     count = 0
@@ -46,6 +49,8 @@ def build_cell_library(out_dir):
         for threshold in THRESHOLDS:
             lines.append(re.sub(rf"\b{re.escape(name)}\b", base + threshold, body, count=1))
             count += 1
+
+    # Write the library
     out = Path(out_dir) / "kit_cells.v"
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")

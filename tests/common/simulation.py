@@ -1,4 +1,4 @@
-# Simulation helpers for the test scripts
+# Simulation steps for the test scripts
 
 import os
 import shlex
@@ -62,7 +62,7 @@ def macro_models(rtl_root):
 
 
 def write_file_list(path, sources, libraries=()):
-    """Write a file list: sources in order, then libraries whose modules are never tops."""
+    """Write a file list of the sources in order, then libraries whose modules are never tops."""
     lines = [str(require_file(source, "source")) for source in sources]
     lines += [f"-v {require_file(library, 'library')}" for library in libraries]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
@@ -73,7 +73,7 @@ def write_file_list(path, sources, libraries=()):
 def simulate(template, file_list, top, seed, log_path, timeout_s, marker, show):
     """Run one simulation, echo the lines that show() picks, and give its exit code and lines.
 
-    Fails when the simulator cannot start or runs past the time-out.
+    Raises CheckError when the simulator cannot start or runs past the time-out.
     """
     command = template.format(files=shlex.quote(str(file_list)), top=top, seed=seed)
     say(f"running: {command}")
@@ -101,6 +101,8 @@ def simulate(template, file_list, top, seed, log_path, timeout_s, marker, show):
 
         timer = threading.Timer(timeout_s, expire)
         timer.start()
+
+        # Log and echo the output
         try:
             for line in process.stdout:
                 log.write(line)
@@ -114,6 +116,8 @@ def simulate(template, file_list, top, seed, log_path, timeout_s, marker, show):
     if expired.is_set():
         raise CheckError(f"simulation ran past {timeout_s} s; log in {log_path}")
     say(f"simulation ended with code {code} after {time.monotonic() - start:.1f} s; log in {log_path}")
+
+    # Require the bench's closing line
     if not any(line.startswith(marker) for line in lines):
         tail = "\n".join(lines[-15:])
         raise CheckError(f"simulation ended without its closing line '{marker}':\n{tail}")

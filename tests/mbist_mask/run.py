@@ -31,6 +31,7 @@ def run():
     args = parser.parse_args()
 
     template = command_template("SIM_RTL")
+    # Run each model case
     passed = 0
     failed = 0
     for index, (name, model, expected) in enumerate(CASES):

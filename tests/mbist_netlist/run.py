@@ -26,6 +26,7 @@ def run():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     args = parser.parse_args()
 
+    # Check the inputs
     template = command_template("SIM_NETLIST")
     top = require_file(args.top or ROOT / "build" / "top" / f"{args.stage}.v", "top netlist")
     quad = require_file(args.quad or ROOT / "build" / "quad" / f"{args.stage}.v", "partition netlist")
@@ -33,6 +34,7 @@ def run():
         raise CheckError(f"{quad} does not define mdc_quadrant")
     say(f"MBIST on {top} with {quad}")
 
+    # Build and run the simulation
     out = Path(args.out) / args.stage
     cells = build_cell_library(out)
     sources = [top, quad] + macro_models(args.models) + [BENCH]
@@ -40,6 +42,7 @@ def run():
     code, lines = simulate(template, file_list, "mbist_netlist_tb", args.seed, out / "sim.log", args.timeout,
                            "MBIST DONE", lambda line: line.startswith(("MBIST", "FIGURE")))
 
+    # Read the counts and judge the exit code
     if any(line.startswith("MBIST TIMEOUT") for line in lines):
         raise CheckError("the bench's own watchdog ended the run")
     done = [line for line in lines if line.startswith("MBIST DONE")][-1]

@@ -34,6 +34,7 @@ def run():
     parser.add_argument("--timeout", type=int, default=300, help="seconds")
     args = parser.parse_args()
 
+    # Build and run the simulation
     template = command_template("SIM_RTL")
     say(f"reset check of {args.rtl}")
     sources = design_sources(args.rtl) + [BENCH]
@@ -41,7 +42,7 @@ def run():
     code, lines = simulate(template, file_list, "reset_xcheck_tb", args.seed, Path(args.out) / "sim.log",
                            args.timeout, "XCHECK DONE", lambda line: line.startswith("XCHECK"))
 
-    # Take the bench's counts, and count a bad ending as one more failure
+    # Read the counts and judge the exit code
     if any(line.startswith("XCHECK TIMEOUT") for line in lines):
         raise CheckError("the bench's own watchdog ended the run")
     done = [line for line in lines if line.startswith("XCHECK DONE")][-1]

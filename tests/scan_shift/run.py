@@ -38,7 +38,7 @@ def read_chains(path):
     return chains
 
 
-# Netlist reading, only as far as the top's scan ports need it
+# Read netlists as far as the scan ports need
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 
@@ -81,7 +81,7 @@ REPEATERS = ("BUF", "HB", "INV")
 
 
 def follow(net, loads, drivers, arrived, limit=16):
-    """Follow buffers and inverters from a net until arrived(net) holds; give the inversions on the way."""
+    """Follow buffers and inverters from a net until arrived(net) holds, and give the inversions on the way."""
     inversions = 0
     for _ in range(limit):
         if arrived(net):
@@ -100,7 +100,7 @@ def follow(net, loads, drivers, arrived, limit=16):
 
 
 def top_expectations(args):
-    """Give the expected chain of every top port: the top's own from its file, the partitions' through the ports."""
+    """Give the expected chain of every top port, the top's own from its file and the partitions' through the ports."""
     expected = dict(read_chains(args.chains))
     quad = read_chains(args.quad_chains)
     loads, drivers = read_netlist(args.netlist, "blackcap_mdc")

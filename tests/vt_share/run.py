@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
     args = parser.parse_args()
 
+    # Judge each netlist
     passed = 0
     failed = 0
     for netlist in args.netlists:
