@@ -161,3 +161,121 @@ reason = "scan lockup latches between the core_clk and fab_clk parts of a chain"
 
 [power]
 workload = "test=workload"
+
+# Own test scripts on their bad inputs
+[[fault]]
+name = "reset_fab_rd_valid"
+patch = "tests/cases/reset_fab_rd_valid.patch"
+command = "make reset-xcheck"
+says = "fab_q0_rd_valid unknown"
+release = true
+
+[[fault]]
+name = "mbist_netlist_stuck_mask"
+build = "cp --remove-destination tests/cases/fakeregfile_128x64_mask_stuck.sv rtl/models/fakeregfile_128x64.sv"
+command = "make mbist-netlist"
+says = "MBIST FAIL macro 0 passes"
+needs = ["build/top/final.v", "build/quad/final.v"]
+release = true
+
+[[fault]]
+name = "scan_shift_top_bypass"
+build = "python3 tests/cases/scan_bypass.py build/top/final.v flow/chains/blackcap_mdc.chains --chain 0 --position 1"
+command = "make scan-shift-top"
+says = "FAIL chain 36:"
+needs = ["build/top/final.v", "build/quad/final.v"]
+release = true
+
+# The floorplan check reads its placement without remaking it
+[[fault]]
+name = "floorplan_top_chain_cut"
+build = 'sed -i -E "s/^(chain 0 scan_in\[36\] scan_out\[36\]) [0-9]+ /\1 240 /" flow/chains/blackcap_mdc.chains'
+command = "make -o build/top/detail_place.odb check-top"
+says = "FAIL  chain_balance"
+needs = ["build/top/detail_place.odb", "build/quad/views/mdc_quadrant.lef"]
+release = true
+
+[[fault]]
+name = "flat_period_cut"
+build = "sed -i 's/set core_period 937.0/set core_period 700.0/' constraints/blackcap_mdc/clocks.sdc"
+command = "make flat-timing"
+says = "setup default core_clk: wns -"
+needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
+release = true
+
+[[fault]]
+name = "flat_spef_missing"
+build = "rm build/quad/final_TT.spef"
+command = "make flat-timing"
+says = "error: missing inputs: build/quad/final_TT.spef"
+needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
+release = true
+
+# Drop the first 20 nets of the partition's SS parasitics, 80 drivers in the
+# four copies
+[[fault]]
+name = "flat_spef_unannotated"
+build = "awk '/^[*]D_NET/ { nets++; skip = nets <= 20 } skip && /^[*]END/ { skip = 0; next } !skip' build/quad/final_SS.spef > build/quad/final_SS.spef.cut && mv build/quad/final_SS.spef.cut build/quad/final_SS.spef"
+command = "make flat-timing"
+says = "80 unannotated"
+needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
+release = true
+
+# Define jtag_tck on a port that clocks nothing
+[[fault]]
+name = "clock_report_no_sinks"
+build = "sed -i 's/-period $jtag_period \\[get_ports jtag_tck\\]/-period $jtag_period [get_ports jtag_tms]/' constraints/blackcap_mdc/clocks.sdc"
+command = "make clock-report"
+says = "clocks without sinks: jtag_tck"
+needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
+release = true
+
+# Top bench on quadrant SRAM models with a write-mask fault in word 0, for
+# an MBIST that must report exactly those SRAMs, and a core reset that falls
+# between the queueing and the acknowledge of a DESC3 write
+[[extra_bench]]
+top = "blackcap_mdc_tb"
+files = [
+  "rtl/common/mdc_pkg.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/clock_mux.sv",
+  "rtl/common/march_engine.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_1p_256x128.sv",
+  "rtl/common/sram_1p_64x256.sv",
+  "rtl/common/sram_2p_128x64.sv",
+  "rtl/common/sync_cell.sv",
+  "rtl/quad/fab_rd_port.sv",
+  "rtl/quad/fab_wr_port.sv",
+  "rtl/quad/load_xbar.sv",
+  "rtl/quad/mdc_quadrant.sv",
+  "rtl/quad/quad_bist.sv",
+  "rtl/quad/store_xbar.sv",
+  "rtl/top/agu_load.sv",
+  "rtl/top/agu_store.sv",
+  "rtl/top/blackcap_mdc.sv",
+  "rtl/top/chunk_walker.sv",
+  "rtl/top/mbist_ctrl.sv",
+  "rtl/top/noc_port.sv",
+  "rtl/top/reg_port.sv",
+  "rtl/top/reg_port_core.sv",
+  "rtl/top/reg_port_fab.sv",
+  "rtl/top/req_arb.sv",
+  "rtl/top/rsp_steer.sv",
+  "rtl/top/store_stage.sv",
+  "rtl/top/tap_ctrl.sv",
+  "rtl/top/tap_flop.sv",
+  "rtl/top/thread_seq.sv",
+  "rtl/top/txn_tracker.sv",
+  "rtl/models/fakeram7_64x256.sv",
+  "rtl/models/fakeram_256x128.sv",
+  "tests/cases/fakeregfile_128x64_word0_mask_leak.sv",
+  "model/mdc_ref_model.sv",
+  "tb/mdc_scoreboard.sv",
+  "tb/mdc_noc_stop.sv",
+  "tb/mdc_reg_driver.sv",
+  "tb/mdc_fab_agent.sv",
+  "tb/mdc_tap_driver.sv",
+  "tb/blackcap_mdc_tb.sv",
+]
+plusargs = ["+test=mbist_fault", "+test=desc3_reset"]

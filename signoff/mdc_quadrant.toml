@@ -131,3 +131,68 @@ files = [
   "tb/mdc_quadrant_tb.sv",
 ]
 plusargs = ["+test=loads", "+test=stores", "+test=resets", "+test=mbist"]
+
+# Partition bench on SRAM models with a write-mask fault in word 0, which
+# every SRAM must report at the end of the MBIST
+[[extra_bench]]
+top = "mdc_quadrant_tb"
+files = [
+  "rtl/common/mdc_pkg.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/clock_mux.sv",
+  "rtl/common/march_engine.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_1p_256x128.sv",
+  "rtl/common/sram_1p_64x256.sv",
+  "rtl/common/sram_2p_128x64.sv",
+  "rtl/common/sync_cell.sv",
+  "rtl/quad/fab_rd_port.sv",
+  "rtl/quad/fab_wr_port.sv",
+  "rtl/quad/load_xbar.sv",
+  "rtl/quad/mdc_quadrant.sv",
+  "rtl/quad/quad_bist.sv",
+  "rtl/quad/store_xbar.sv",
+  "tests/cases/fakeregfile_128x64_word0_mask_leak.sv",
+  "tb/mdc_quadrant_tb.sv",
+]
+plusargs = ["+test=mbist_fault"]
+
+# Own test scripts on their bad inputs
+[[fault]]
+name = "mbist_mask_stuck_model"
+build = "cp --remove-destination tests/cases/fakeregfile_128x64_mask_stuck.sv rtl/models/fakeregfile_128x64.sv"
+command = "make mbist-mask"
+says = "case good macros: FAIL"
+release = true
+
+[[fault]]
+name = "mbist_no_mask_test"
+patch = "tests/cases/mbist_no_mask_test.patch"
+command = "make mbist-mask"
+says = "case mask bit 12 stuck enabled: FAIL"
+release = true
+
+[[fault]]
+name = "scan_shift_quad_bypass"
+build = "python3 tests/cases/scan_bypass.py build/quad/final.v flow/chains/mdc_quadrant.chains --chain 0 --position 1"
+command = "make scan-shift-quad"
+says = "FAIL chain 0:"
+needs = ["build/quad/final.v"]
+release = true
+
+[[fault]]
+name = "vt_share_over"
+build = "cp --remove-destination tests/cases/vt_share_over.v build/quad/final.v"
+command = "make vt-share"
+says = "SLVT 3 (75.0%)"
+needs = ["build/quad/final.v", "build/top/final.v"]
+release = true
+
+# The floorplan check reads its placement without remaking it
+[[fault]]
+name = "floorplan_chain_cut"
+build = 'sed -i -E "s/^(chain 0 scan_in\[0\] scan_out\[0\]) [0-9]+ /\1 240 /" flow/chains/mdc_quadrant.chains'
+command = "make -o build/quad/detail_place.odb check-quad"
+says = "FAIL  chain_balance"
+needs = ["build/quad/detail_place.odb"]
+release = true

@@ -1,0 +1,565 @@
+Blackcap-MDC test guide
+=======================
+
+Blackcap-MDC is tested through 64 scan chains and a memory BIST (MBIST) that
+you start from the 1149.1 TAP. Each of the four partitions ``u_quad0`` to
+``u_quad3`` (``mdc_quadrant``) holds 9 chains and the eight SRAMs of its
+quadrant with a BIST engine. The top level ``blackcap_mdc`` holds 28 chains
+over the remaining flops, the TAP and the MBIST controller. The controller
+starts the partitions' engines and tests the top's four SRAMs itself. The test ports are listed in *Blackcap-MDC interface*, section
+Resets and test.
+
+Scan chains
+-----------
+
+After the floorplan each ``DFFHQNx1`` is replaced by the mux-D scan flop
+``SDFHx1``. The chains are stitched after global placement, by clock domain
+and then by place, and each chain begins and ends on ``core_clk`` flops so
+that its ports stay in one clock domain. ``SDFHx1`` has only an inverted
+output, so each flop inverts the bit that it passes on. Where a chain passes
+from one clock to the other, a lockup latch (``DLLx1_ASAP7_75t_R``) clocked
+by the clock of the flops before it holds their last bit through that
+clock's low phase. Lockup latches add no shift cycle.
+
+The TAP's state, instruction and mode flops (``DFFASRHQNx1``) have no scan
+twin. The scan flops below are left off the chains, with their scan inputs
+tied low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops kept off the chains
+   * - partition
+     - the reset synchronizers (``u_core_rst_sync``, ``u_fab_rst_sync``,
+       ``u_bist_rst_sync``) and the MBIST flag synchronizers
+       (``u_bist_core_sync``, ``u_bist_fab_sync``)
+   * - top
+     - the TAP (``u_tap_ctrl``), the reset synchronizers, the MBIST flag
+       synchronizers, ``u_core_ready_sync`` and the request and acknowledge
+       synchronizers of the register port
+
+The lengths below are those of the chain files that the stitch step writes
+for the current layout (``flow/chains/``). The last column gives the
+polarity at ``scan_out`` of a bit shifted in at ``scan_in``.
+
+.. list-table:: Partition chains (each partition)
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in``, ``scan_out`` bit
+     - flops
+     - clocks along the chain
+     - lockup latches
+     - inverted at out
+   * - 0 to 6
+     - 0 to 6
+     - 253
+     - ``core_clk``
+     - 0
+     - yes
+   * - 7
+     - 7
+     - 252
+     - ``core_clk``
+     - 0
+     - no
+   * - 8
+     - 8
+     - 252
+     - ``core_clk`` (45 flops), ``fab_clk`` (162), ``core_clk`` (45)
+     - 2
+     - no
+
+A partition has 2,275 chained flops. At the top, chain j of partition q
+appears on ``scan_in`` and ``scan_out`` bit 9q + j, with the length and
+polarity above. Its ports lie on the die edge beside the partition.
+
+.. list-table:: Top chains
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in``, ``scan_out`` bit
+     - flops
+     - clocks along the chain
+     - lockup latches
+     - inverted at out
+   * - 0 to 19
+     - 36 to 55
+     - 264
+     - ``core_clk``
+     - 0
+     - no
+   * - 20 to 25
+     - 56 to 61
+     - 263
+     - ``core_clk``
+     - 0
+     - yes
+   * - 26, 27
+     - 62, 63
+     - 263
+     - ``core_clk`` (49 flops), ``fab_clk`` (164), ``core_clk`` (50)
+     - 2
+     - yes
+
+The 28 top chains hold 7,384 flops, so the die has 16,484 chained flops
+in 64 chains. Bits 36 to 49 take the south edge of the spine and bits 50 to
+63 the north edge. The floorplan checks (``make check-quad`` and ``make
+check-top``) hold each chain of both levels within 5% of the longest one
+and at 300 flops or fewer.
+
+Scan test
+---------
+
+Hold the TAP in reset (``jtag_trst_n`` low) for the whole scan test. This
+keeps the MBIST mode bit low, and the constraints of both scan modes count
+on it. With ``test_mode`` high, each reset synchronizer passes its port
+straight to its flops and the clock gates are opened by ``scan_en``.
+
+The mode constraints of both levels hold these values by case analysis and
+time each mode at these clock periods. The MBIST flag is the output of the two-flop synchronizers of the mode bit
+(``u_mbist_core_sync`` and ``u_mbist_fab_sync`` at the top,
+``u_bist_core_sync`` and ``u_bist_fab_sync`` in each partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST flag
+     - ``core_clk``
+     - ``fab_clk``
+     - ``jtag_tck``
+   * - functional
+     - 0
+     - 0
+     - 0
+     - 0.937 ns
+     - 2.5 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - capture
+     - 1
+     - 0
+     - 0
+     - 0.937 ns
+     - 2.5 ns
+     - 20 ns
+   * - MBIST
+     - 0
+     - 0
+     - 1
+     - 0.937 ns
+     - 2.5 ns
+     - 20 ns
+
+Shift
+~~~~~
+
+Set ``test_mode`` and ``scan_en`` high and run ``core_clk`` and ``fab_clk``
+from one clock at up to 100 MHz. The constraints leave 3 ns of the 10 ns
+period to the tester on all ports (input and output delays of 3 ns), with
+the scan ports timed against ``core_clk``. Change ``scan_in`` after the
+falling edge and strobe ``scan_out`` before the next rising edge.
+The shift test drives ``scan_in`` 1 ns after the falling edge and samples
+``scan_out`` 1 ns before the rising edge, with ``core_rst_n``,
+``noc_rst_n`` and ``fab_rst_n`` held high.
+
+All chains shift in parallel, so loading a pattern takes as many cycles as
+the longest chain has flops (264), which is 2.64 us at 100 MHz. A bit
+shifted into a chain appears at its ``scan_out`` after as many rising edges
+as the chain has flops, inverted where the tables say so.
+
+Capture
+~~~~~~~
+
+Drop ``scan_en`` and keep ``test_mode`` high. Capture is timed at the
+functional periods (``core_clk`` 0.937 ns, ``fab_clk`` 2.5 ns), so the
+constraints cover a launch and capture at speed in both clocks. The resets
+reach their flops without synchronizers in this mode, so change
+``core_rst_n``, ``noc_rst_n`` and ``fab_rst_n`` only between captures. The
+SRAM arrays are not on any chain.
+
+Test access port
+----------------
+
+The TAP follows the 1149.1 state diagram with a 4-bit instruction register.
+Test-Logic-Reset, reached by ``jtag_trst_n`` low or by five ``jtag_tck``
+edges with ``jtag_tms`` high, selects IDCODE. ``jtag_trst_n`` clears the
+state, the instruction and the MBIST mode bit without a clock.
+``jtag_tdo`` changes after the falling edge of ``jtag_tck`` and is driven 0
+outside Shift-IR and Shift-DR. Capture-IR loads 0b0001. All registers
+shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - length
+     - Capture-DR loads
+     - selects
+   * - IDCODE
+     - 0b0001
+     - identification
+     - 32
+     - 0x4D444301
+     - nothing else
+   * - MBIST_RUN
+     - 0b1000
+     - bypass
+     - 1
+     - 0
+     - MBIST mode, from Update-IR for as long as the instruction is current
+   * - MBIST_STATUS
+     - 0b1001
+     - MBIST status
+     - 37
+     - bit 0 done, bit 1 + k fail of macro k (all 0 until done is set)
+     - functional mode. The results are kept
+   * - BYPASS
+     - 0b1111 and every other code
+     - bypass
+     - 1
+     - 0
+     - functional mode
+
+The TAP runs at a ``jtag_tck`` period of 20 ns (50 MHz). The constraints give
+the tester 8 ns of that period on ``jtag_tms``, ``jtag_tdi`` and
+``jtag_tdo``.
+
+Memory BIST
+-----------
+
+All 36 SRAMs are tested at once at ``core_clk``. Each SRAM wrapper holds the
+BIST multiplexers in front of its macro. While MBIST mode is on, the core
+and fabric logic is held in reset (the link state is kept), all ports
+refuse transfers, and the fabric-side clocks of the partition SRAMs are
+switched to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - SRAMs
+     - words x bits
+     - algorithm
+     - operations
+   * - ``u_quad_bist`` in each partition
+     - four load and four store buffers (``fakeregfile_128x64``)
+     - 128 x 64
+     - March C- and mask test
+     - 2,048
+   * - ``u_tracker`` in ``mbist_ctrl``
+     - transaction tracker (``fakeregfile_128x64``)
+     - 128 x 64
+     - March C-
+     - 1,280
+   * - ``u_queue``
+     - descriptor queues (``fakeram_256x128``)
+     - 256 x 128
+     - March C-
+     - 2,560
+   * - ``u_stage0``, ``u_stage1``
+     - store staging (``fakeram7_64x256``)
+     - 64 x 256
+     - March C-
+     - 640 each
+
+An engine performs one operation per ``core_clk`` cycle, and the engines
+run side by side, so the descriptor queue SRAM sets the length of the test.
+The operation counts are the words times 10 for March C-, and times 16 with
+the mask test. A partition's engine drives its eight SRAMs with the same
+addresses and data. It compares load SRAM 0 itself, and seven comparators
+compare the other SRAMs against the word that it expects. A fail bit is set
+on the first read that differs and held to the end.
+
+.. list-table:: Elements (0 to 5 are March C-, 6 to 11 the mask test)
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations on each word
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+   * - 6
+     - up
+     - write 0 with every mask bit set
+   * - 7
+     - up
+     - write 1 with only the even mask bits set
+   * - 8
+     - up
+     - read, expecting 1 in even bits and 0 in odd bits
+   * - 9
+     - up
+     - write 0 with every mask bit set
+   * - 10
+     - up
+     - write 1 with only the odd mask bits set
+   * - 11
+     - up
+     - read, expecting 0 in even bits and 1 in odd bits
+
+The mask test runs only on the 32 partition SRAMs, whose writes are
+bit-masked. Every March C- write enables all bits, so a mask bit stuck
+enabled passes March C- and is caught by element 8 or 11 (*Design review*,
+finding R4).
+
+Running the MBIST
+~~~~~~~~~~~~~~~~~
+
+Keep ``core_rst_n`` and ``noc_rst_n`` high. They reset the MBIST controller
+and clear its results, so the test cannot run while either is low. Keep
+``core_clk`` running at 0.937 ns.
+
+#. Load MBIST_RUN. At Update-IR the mode bit is set. It passes a two-flop
+   synchronizer into ``core_clk`` and ``fab_clk``, and a few ``core_clk``
+   cycles later the controller starts all engines.
+#. Wait in Run-Test/Idle for at least 20,000 ``core_clk`` cycles, the limit
+   for done in *Blackcap-MDC interface*, section Test access port and
+   MBIST.
+#. Load MBIST_STATUS. Its Update-IR ends MBIST mode, which resets the core
+   and fabric logic again, and the results are held.
+#. Shift out the 37 bits of MBIST_STATUS. Bit 0 (done) must be 1 and bits
+   1 to 36 must be 0.
+
+The done flag passes a two-flop synchronizer into ``jtag_tck``, and
+MBIST_STATUS captures the fail bits only once done is seen there. A status
+of all zeros therefore means that the test had not ended, never that it
+passed. Leaving MBIST_RUN before done stops the test, and only a new
+MBIST_RUN starts it again. Done and the fail bits are kept until the next
+MBIST_RUN and are cleared by ``core_rst_n`` or ``noc_rst_n``.
+
+.. list-table:: Macro of each fail bit (bit 1 + k of MBIST_STATUS)
+   :header-rows: 1
+
+   * - macro k
+     - SRAM
+   * - 8q + j, j = 0 to 3
+     - partition q, load buffer SRAM j
+   * - 8q + 4 + j, j = 0 to 3
+     - partition q, store buffer SRAM j
+   * - 32
+     - transaction tracker
+   * - 33
+     - descriptor queues
+   * - 34, 35
+     - store staging 0 and 1
+
+Worked TAP sequence
+~~~~~~~~~~~~~~~~~~~
+
+This is the sequence of the MBIST netlist test, with ``jtag_tck`` at 20 ns.
+The test itself waits about 19,500 cycles, so that its capture falls inside
+the limit, and then tries earlier captures. Drive ``jtag_tms`` and
+``jtag_tdi`` after the falling edge of ``jtag_tck`` and sample ``jtag_tdo``
+at the rising edge. Each column lists one bit per ``jtag_tck`` rising edge,
+first bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from, to
+     - ``jtag_tms``
+     - ``jtag_tdi``
+     - ``jtag_tdo``
+   * - reset the TAP
+     - any state, Run-Test/Idle
+     - 1 1 1 1 1 0
+     - 0 0 0 0 0 0
+     - 0
+   * - read IDCODE
+     - Run-Test/Idle, through Shift-DR, Run-Test/Idle
+     - 1 0 0, then 31 times 0 and one 1, then 1 0
+     - 0
+     - 0x4D444301 in the 32 shift cycles, starting 1 0 0 0 0 0 0 0
+   * - load MBIST_RUN
+     - Run-Test/Idle, through Shift-IR, Run-Test/Idle
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 0 0 0 0, 0 0 0 1, 0 0
+     - 1 0 0 0 in the four shift cycles (Capture-IR value)
+   * - wait
+     - Run-Test/Idle
+     - 0 for at least 20,000 ``core_clk`` cycles (18.74 us)
+     - 0
+     - 0
+   * - load MBIST_STATUS
+     - Run-Test/Idle, through Shift-IR, Run-Test/Idle
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 0 0 0 0, 1 0 0 1, 0 0
+     - 1 0 0 0 in the four shift cycles
+   * - read MBIST_STATUS
+     - Run-Test/Idle, through Shift-DR, Run-Test/Idle
+     - 1 0 0, then 36 times 0 and one 1, then 1 0
+     - 0
+     - 1 then 36 times 0 in the 37 shift cycles on a pass (0x0000000001)
+
+With every partition SRAM failing, for example, the status reads
+0x01ffffffff, which holds done and the fail bits of macros 0 to 31.
+
+Running the checks
+------------------
+
+The project's checks run through make (targets in ``make/tests.mk`` and
+``make/checks.mk``). They print their steps, end with ``N passed, N
+failed`` and exit non-zero on a failure or on a check that cannot run. The
+simulations run the netlists in four states with zero-delay cell models.
+Results go to ``build/tests/`` and ``build/flat/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make scan-shift-quad``, ``make scan-shift-top``
+     - shifts random bits through all chains of the final netlist and
+       compares each ``scan_out`` with its ``scan_in`` delayed by the chain's
+       flops and inverted as listed
+   * - ``make mbist-netlist``
+     - runs the worked TAP sequence on the final netlists of both levels,
+       then repeats the MBIST with earlier status captures to bound the time
+       until done
+   * - ``make mbist-mask``
+     - runs the partition's MBIST on the RTL once with good SRAM models and
+       once with write-mask bit 12 stuck enabled, which must set all eight
+       fail bits
+   * - ``make reset-xcheck``
+     - starts the top's RTL with every flop and memory unknown and applies
+       each reset, with the inputs of every port in reset driven unknown
+   * - ``make vt-share``
+     - the SLVT share of the cells of both final netlists, at most 32%
+   * - ``make check-quad``, ``make check-top``
+     - the floorplan checks, among them chain balance and the channels
+       between the partitions
+   * - ``make flat-timing``, ``make clock-report``
+     - the routed top timed flat in all modes with the partition in each
+       copy, and the clock insertion delay and skew by level
+
+Results
+-------
+
+Each figure is given once, in this table, with the run that produced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - scan shift through all 64 chains of the final netlists
+     - each chain shifts with its length and polarity
+     - r09 (``make tests``)
+   * - MBIST from the TAP on the final netlists
+     - done set and all 36 fail bits 0; done read at a capture 2,679
+       ``core_clk`` cycles after Update-IR of MBIST_RUN and not at 2,529
+     - r09 (``make mbist-netlist``)
+   * - MBIST in the sign-off bench
+     - 2,807 ``core_clk`` cycles (``bench_mbist_cycles``, both levels)
+     - r10 (``runs/signoff.csv``)
+   * - stuck write-mask bit
+     - fail bits 0x00 with the good model and 0xff with the stuck model
+     - r09 (``make mbist-mask``)
+   * - four-state reset check
+     - 1,160 checks passed, 0 failed
+     - r09 (``make reset-xcheck``)
+   * - SLVT share of the final netlists
+     - 0.1% (partition), 4.3% (top)
+     - r09 (``make vt-share``)
+   * - slack in the shift, capture and MBIST modes
+     - passed at SS and FF in all four modes at both levels (84 items at
+       the top)
+     - r10 (sign-off slack)
+   * - flat timing across both levels, all modes
+     - setup +21.1 ps (SS), hold +9.0 ps (FF)
+     - r09 (``make flat-timing``)
+   * - mutants caught, partition
+     - 26 of 30 over all modules, 20 of 20 in control logic
+     - r08
+   * - mutants caught, top
+     - 27 of 30 and 20 of 20
+     - r10
+   * - bench coverage, both levels
+     - 100% of lines and 100% of branches
+     - sign-off coverage, as given in *Blackcap-MDC*, section Status
+
+Each of these checks is also shown to fail on a bad input in the release
+run, where the sign-off check ``faults`` plants the input in a copy of the
+project and its build and looks for the script's failure line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - the script reports
+   * - ``make mbist-mask``
+     - the stuck-mask SRAM model in place of the good one
+     - the good-model case fails
+   * - ``make mbist-mask``
+     - the partition's engine built without the mask test
+     - the stuck-mask case fails
+   * - ``make mbist-netlist``
+     - the stuck-mask SRAM model under the final netlists
+     - fail bits of macros 0 to 31
+   * - ``make scan-shift-quad``, ``make scan-shift-top``
+     - the second flop of chain 0 bypassed in the final netlist
+     - chain 0 (partition) or chain 36 (top) one flop short
+   * - ``make reset-xcheck``
+     - ``fab_rd_valid`` of the partitions without its reset
+     - ``fab_qN_rd_valid`` unknown
+   * - ``make vt-share``
+     - a netlist with three SLVT cells in four as the partition's
+     - SLVT share over the limit
+   * - ``make check-quad``, ``make check-top``
+     - chain 0 of the level listed at 240 flops
+     - chain balance fails
+   * - ``make flat-timing``
+     - ``core_clk`` at 700 ps, a missing SPEF, 20 nets taken out of the
+       partition's SPEF
+     - negative setup slack, the missing input, unannotated drivers
+   * - ``make clock-report``
+     - ``jtag_tck`` defined on a port that clocks nothing
+     - a clock without sinks
+
+What is not covered
+-------------------
+
+- No ATPG is run. There is no pattern set, no stuck-at or transition fault
+  coverage figure, and no capture is simulated. Capture is only timed.
+- The scan shift and MBIST simulations use zero-delay cell models. Shift
+  timing at 100 MHz rests on static timing alone.
+- The TAP, the synchronizers listed under Scan chains and the SRAM arrays
+  are not tested by scan.
+- The SRAMs are simulated with behavioural models that have the pins of the
+  kit's LEF, because the kit's own models are wrong or empty. Apart from the
+  stuck write-mask bit, no SRAM fault is injected, and MBIST gives one fail
+  bit per macro with no failing address or bit.
+- The TAP has no boundary scan register and no EXTEST or SAMPLE/PRELOAD
+  instruction, and no 1149.1 compliance suite has been run on it.
