@@ -148,6 +148,8 @@ set power(macro_grids) {
     {blocks mdc_quadrant M6 M7 0.078}
     {sram fake.* M4 M5 {}}
 }
+# Keep supply vias 40 nm (M4 spacing) clear of the macros' signal pins
+set power(pin_clearance) 0.040
 set power(macro_halo) {2.0 2.0 2.0 2.0}
 
 # IR estimate at the typical corner, on the placed top. The activity

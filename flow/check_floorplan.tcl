@@ -165,6 +165,47 @@ foreach inst [$block getInsts] {
 check macro_overlaps [expr {![llength $overlaps]}] "[lrange $overlaps 0 5]"
 check macro_keepout [expr {![llength $crowded]}] "cells within $tapcell(halo) um of a macro: [llength $crowded] [lrange $crowded 0 3]"
 
+# Check that no supply shape on M4 comes within 40 nm (the M4 spacing) of a
+# macro's signal pin. The kit's SRAM abstracts put the supply stripes 24 nm
+# from the signal pins, so a via that the grid drops on a stripe's end there
+# breaks the spacing.
+set m4_spacing 40
+set near_pins {}
+foreach inst $macros_found {
+    set outline [$inst getBBox]
+    set signal_boxes {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} { lappend signal_boxes [$iterm getBBox] }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$sbox getTechLayer] getName]]
+                }
+                if {"M4" ni $layers} continue
+                if {[$sbox xMax] <= [$outline xMin] - $m4_spacing || [$sbox xMin] >= [$outline xMax] + $m4_spacing ||
+                    [$sbox yMax] <= [$outline yMin] - $m4_spacing || [$sbox yMin] >= [$outline yMax] + $m4_spacing} continue
+                foreach pin $signal_boxes {
+                    set gap_x [expr {max([$pin xMin] - [$sbox xMax], [$sbox xMin] - [$pin xMax])}]
+                    set gap_y [expr {max([$pin yMin] - [$sbox yMax], [$sbox yMin] - [$pin yMax])}]
+                    if {$gap_x < $m4_spacing && $gap_y < $m4_spacing} {
+                        lappend near_pins [format "%s %s at %.3f %.3f" [$inst getName] [$net getName] \
+                            [microns [$sbox xMin]] [microns [$sbox yMin]]]
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+check supply_clear_of_pins [expr {![llength $near_pins]}] \
+    "M4 supply shapes within 40 nm of a macro signal pin: [llength $near_pins] [lrange $near_pins 0 3]"
+
 # Check the top's outline and the channels between its partitions
 set quadrants {}
 foreach inst [$block getInsts] {

@@ -80,6 +80,14 @@ proc read_routed_parasitics {} {
     read_spef -name routed $build/$stage.spef
 }
 
+# Repair hold, with the kit's hold cells freed where the settings name them
+proc repair_hold {margin} {
+    global cells
+    if {[info exists cells(hold_cells)]} { unset_dont_use $cells(hold_cells) }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists cells(hold_cells)]} { set_dont_use $cells(hold_cells) }
+}
+
 proc apply_routing_layers {} {
     global routing
     set_routing_layers -signal $routing(signal) -clock $routing(clock)

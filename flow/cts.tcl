@@ -11,6 +11,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 # Move each clock mux to the middle of the pins it drives, with a buffer
 foreach name $cts(muxes) {
     set mux [$block findInst $name]
+    if {[info exists cts(mux_cell)]} { $mux swapMaster [[ord::get_db] findMaster $cts(mux_cell)] }
     set net [[$mux findITerm Y] getNet]
     set x 0
     set y 0
@@ -35,7 +36,7 @@ detailed_placement
 # Take the pins to be hung off their clock nets
 set hung {}
 foreach item $cts(hang) {
-    lassign $item pattern levels
+    lassign $item pattern levels beside
     set slash [string last / $pattern]
     set inst_pattern [string range $pattern 0 [expr {$slash - 1}]]
     set pin [string range $pattern [expr {$slash + 1}] end]
@@ -44,7 +45,7 @@ foreach item $cts(hang) {
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend hung [list $iterm [clock_root $net] $levels]
+        lappend hung [list $iterm [clock_root $net] $levels $beside]
         $iterm disconnect
     }
 }
@@ -85,6 +86,10 @@ proc driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
     }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
     return {0 0}
 }
 
@@ -93,13 +98,15 @@ foreach clock [lsort -unique [lmap item $hung {lindex $item 1}]] {
     puts "result cts: $clock has [llength $leaves($clock)] leaf nets"
 }
 
-# Climb some levels up the tree from a net
-proc net_above {net levels} {
+# Climb some levels up the tree from a net, at most to the root buffer's
+# output. The level "port" stands for the clock port's own net.
+proc net_above {net levels clock} {
+    if {$levels eq "port"} { return [[[ord::get_db_block] findBTerm $clock] getNet] }
     for {set level 0} {$level < $levels} {incr level} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set input [[$iterm getInst] findITerm A]
-                if {$input ne "NULL"} { set net [$input getNet] }
+                if {$input ne "NULL" && ![llength [[$input getNet] getBTerms]]} { set net [$input getNet] }
             }
         }
     }
@@ -110,7 +117,7 @@ proc net_above {net levels} {
 set hang_master [[ord::get_db] findMaster $cts(hang_buffer)]
 set count 0
 foreach item $hung {
-    lassign $item iterm clock levels
+    lassign $item iterm clock levels beside
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} { lassign [[$iterm getInst] getLocation] pin_x pin_y }
     set best ""
@@ -123,16 +130,22 @@ foreach item $hung {
             set best $net
         }
     }
-    set source [net_above $best $levels]
+    set source [net_above $best $levels $clock]
 
-    # Drive the pin through a buffer of its own beside the tree's driver, so
-    # that the wire to the pin loads no net of the tree
+    # Drive the pin through a buffer of its own, beside the tree's driver or,
+    # where the settings ask, beside the pin, whose clock then arrives early
+    # and with a sharp edge
     set buffer [odb::dbInst_create $block $hang_master clock_hang_$count]
     set net [odb::dbNet_create $block clock_hang_${count}_out]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lassign [driver_location $source] x y
+    if {$beside eq "pin"} {
+        set x $pin_x
+        set y $pin_y
+    } else {
+        lassign [driver_location $source] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr count
@@ -151,7 +164,7 @@ report_slack cts_tree
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap
-repair_timing -hold -hold_margin $timing(hold_margin)
+repair_hold $timing(hold_margin)
 detailed_placement
 check_placement -verbose
 

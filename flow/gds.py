@@ -93,6 +93,12 @@ def main():
     missing = sorted(set(missing) - set(empty))
     if missing:
         sys.exit(f"cells without a layout: {missing[:20]}")
+
+    # Empty each cell that has no layout. The DEF reader filled it with the
+    # macro's LEF pins and obstructions, which are an abstract and not its
+    # drawn metal; the kit's macros stand as empty cells, as black boxes.
+    for name in empty:
+        wanted[name].clear()
     print(f"result gds: {len(merged)} cells merged, left without a layout: {empty}")
 
     # Write the design's cell and all below it, without time stamps, so that

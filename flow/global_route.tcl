@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 report_slack global_route_first
 global_route -start_incremental
 repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap
-repair_timing -hold -hold_margin $timing(hold_margin)
+repair_hold $timing(hold_margin)
 
 # Repair slews last, with a margin for extraction, also on the nets of ports
 # under case analysis

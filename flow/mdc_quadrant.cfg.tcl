@@ -7,6 +7,10 @@ set cells(dont_use) {
     DFFHQx4_* DFFHQNx* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL* ICG*
 }
 
+# Hold cells, freed for hold repair alone, which would otherwise pad with
+# plain buffers
+set cells(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Floorplan
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
@@ -71,6 +75,8 @@ set power(connects) {
 set power(macro_grids) {
     {sram fakeregfile_128x64 M4 M5 {}}
 }
+# Keep supply vias 40 nm (M4 spacing) clear of the macros' signal pins
+set power(pin_clearance) 0.040
 set power(macro_halo) {2.0 2.0 2.0 2.0}
 
 # Placement: repair serves the functional and the MBIST mode, whose BIST
@@ -111,28 +117,30 @@ set timing(setup_margin) 0.0
 
 # Clock trees. Clock wires are estimated on M5, where the tree runs. The SRAM
 # clock pins and the clock mux inputs stay off the tree builder, which would
-# put the macros on a tree of their own, and are hung on the register tree
-# afterwards, each through a buffer of its own: the SRAM pins one level above
-# the nearest leaf net, in the place of a leaf buffer, and the mux inputs two
-# levels above, which makes up for the mux and the buffer behind it. Hung
-# straight on the leaf nets, three SRAM pins slowed one leaf to 101 ps of
-# slew at its flops.
+# put the macros on a tree of their own, and are hung on the trees
+# afterwards, each through a buffer of its own. The SRAM pins hang on the
+# root's output through a buffer beside the pin, so that the SRAMs are
+# clocked before the registers that launch into them. An SRAM input needs
+# 50 ps of hold, and hung a level above the leaf nets the SRAMs were clocked
+# up to 44 ps after those registers, which took 3,015 hold buffers. The mux
+# inputs hang on the clock ports, through a buffer beside the port.
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts(root_buffer) BUFx12_ASAP7_75t_R
 set cts(hang) {
-    {g_sram*.u_load.u_macro/wclk 1}
-    {g_sram*.u_store.u_macro/rclk 1}
-    {u_load_rd_clk_mux.u_mux/A2 2}
-    {u_load_rd_clk_mux.u_mux/B2 2}
-    {u_store_wr_clk_mux.u_mux/A2 2}
-    {u_store_wr_clk_mux.u_mux/B2 2}
+    {g_sram*.u_load.u_macro/wclk 9 pin}
+    {g_sram*.u_store.u_macro/rclk 9 pin}
+    {u_load_rd_clk_mux.u_mux/A2 port}
+    {u_load_rd_clk_mux.u_mux/B2 port}
+    {u_store_wr_clk_mux.u_mux/A2 port}
+    {u_store_wr_clk_mux.u_mux/B2 port}
 }
 set cts(hang_buffer) BUFx8_ASAP7_75t_R
 # Each clock mux drives four SRAM clock pins across the core: it moves to
 # the middle of its pins and gets a buffer there
 set cts(muxes) {u_load_rd_clk_mux.u_mux u_store_wr_clk_mux.u_mux}
 set cts(mux_buffer) BUFx12_ASAP7_75t_R
+set cts(mux_cell) AO22x2_ASAP7_75t_R
 
 # Routing
 set route(adjustment) 0.25

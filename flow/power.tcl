@@ -51,6 +51,47 @@ foreach grid $power(macro_grids) {
 }
 
 pdngen -failed_via_report $build/power.failed_vias
+
+# Take out the supply vias beside the macros' signal pins. A strap across a
+# macro's pin edge gets a via at the end of each supply stripe there, 31 nm
+# from the next signal pin, where M4 needs 40 nm.
+if {[info exists power(pin_clearance)]} {
+    set clearance [expr {round($power(pin_clearance) * [$block getDbUnitsPerMicron])}]
+    set blocks_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set signal_pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} { lappend signal_pins [$iterm getBBox] }
+        }
+        lappend blocks_pins [list [$inst getBBox] $signal_pins]
+    }
+    set removed 0
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set x0 [expr {[$sbox xMin] - $clearance}]
+                set y0 [expr {[$sbox yMin] - $clearance}]
+                set x1 [expr {[$sbox xMax] + $clearance}]
+                set y1 [expr {[$sbox yMax] + $clearance}]
+                set near 0
+                foreach macro $blocks_pins {
+                    lassign $macro outline signal_pins
+                    if {$x1 <= [$outline xMin] || $x0 >= [$outline xMax] || $y1 <= [$outline yMin] || $y0 >= [$outline yMax]} continue
+                    foreach pin $signal_pins {
+                        if {$x1 > [$pin xMin] && $x0 < [$pin xMax] && $y1 > [$pin yMin] && $y0 < [$pin yMax]} { set near 1 }
+                    }
+                }
+                if {$near} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "result power: $removed supply vias taken out beside macro signal pins"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
