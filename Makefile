@@ -150,8 +150,10 @@ $(BUILD)/top/block_power.tcl: $(BUILD)/quad/detail_place.odb flow/block_power.tc
 ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl flow/ir_estimate.tcl
 	$(call run-layout,top,blackcap_mdc,ir_estimate,TT)
 
-picture-top: $(BUILD)/top/finish.odb
-	$(call draw-picture,top,$(BUILD)/top/final.def,doc/layout_top.png,0.6,flow/picture_top.tcl)
+# Draw the routed top from its GDS, with the blocks and SRAMs labelled
+picture-top: $(BUILD)/top/final.gds
+	$(PYTHON_EXE) flow/picture_labels.py --gds $(BUILD)/top/final.gds --def $(BUILD)/top/final.def \
+	    --lefs "$(call macro-lefs,top) $(top.block_lefs)" --out doc/layout_top.png
 
 # The top mends hold on its extracted routes at FF, with that corner alone
 # loaded, then slews at SS, in two stages between detailed routing and
@@ -174,3 +176,7 @@ $(BUILD)/top/final.gds: $(top.block_gds)
 congestion-top: $(BUILD)/top/global_route.congestion
 	python3 flow/congestion_map.py --congestion $< --def $(BUILD)/top/detail_place.def \
 	    --lefs $(call picture-lefs,top) --out $(BUILD)/top/congestion.png
+
+# Hand-off views of both routed levels
+include make/handoff.mk
+include tools/handoff.mk
