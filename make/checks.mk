@@ -22,11 +22,13 @@ early-quad: $(BUILD)/quad/detail_place.odb
 early-top: $(BUILD)/top/synth.v abstract-quad
 	$(call signoff-run,blackcap_mdc) --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early_top
 
-# Whole sign-off, partition first
+# Whole sign-off, partition first. SIGNOFF_FLAGS can add --release or
+# --record to these two runs.
+SIGNOFF_FLAGS ?=
 signoff-quad: final-quad abstract-quad
-	$(call signoff-run,mdc_quadrant)
+	$(call signoff-run,mdc_quadrant) $(SIGNOFF_FLAGS)
 signoff-top: signoff-quad final-top
-	$(call signoff-run,blackcap_mdc)
+	$(call signoff-run,blackcap_mdc) $(SIGNOFF_FLAGS)
 
 # Protocol models, outside CI
 MODEL_BUILD := $(BUILD)/models
@@ -77,6 +79,11 @@ clock-report: $(BUILD)/top/final.v $(BUILD)/quad/final.v
 	$(call run-flat,clock_report,func)
 
 # Whole sign-off of both levels, then the project's own checks on the final
-# netlists
-signoff: signoff-top
-	$(MAKE) tests flat-timing clock-report
+# netlists. Every step runs even when one before it fails, so that one run
+# gives every verdict, and the target fails at the end.
+signoff: final-quad abstract-quad final-top
+	status=0; \
+	$(call signoff-run,mdc_quadrant) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff-run,blackcap_mdc) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k tests flat-timing clock-report || status=1; \
+	exit $$status
