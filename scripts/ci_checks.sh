@@ -3,11 +3,13 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-names=()
+rm -f build/ci/*.status
 
-# Run one check and count it by its exit status
+# Pin the thread counts, so that three lanes share the machine and repeat
+export THREADS=4
+export SIGNOFF_JOBS=4
+
+# Run one check, print its outcome and keep it in NAME.status
 check() {
   local name=$1
   shift
@@ -16,25 +18,39 @@ check() {
   echo "check $name: running"
   if "$@" > "$log" 2>&1; then
     echo "check $name: PASS ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo pass > "build/ci/$name.status"
   else
     echo "check $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
-    names+=("$name")
+    echo fail > "build/ci/$name.status"
   fi
 }
 
-check bench-quad make bench-quad
-check bench-top make bench-top
-check mutants-quad make mutants-quad
-check mutants-top make mutants-top
-check place-quad make place-quad
-check floorplan-quad make check-quad
-check equiv-quad make equiv-quad
-check early-quad make early-quad
-check early-top make early-top
+# Run the lanes side by side. The benches and mutants of each level need no
+# layout. The layout lane builds the partition in order: placement, its
+# checks, equivalence, then the early runs, the top's on the routed
+# partition's views.
+start=$SECONDS
+(check bench-quad make bench-quad; check mutants-quad make mutants-quad) &
+(check bench-top make bench-top; check mutants-top make mutants-top) &
+(check place-quad make place-quad
+ check floorplan-quad make check-quad
+ check equiv-quad make equiv-quad
+ check early-quad make early-quad
+ check early-top make early-top) &
+wait
 
-echo "failed checks: ${names[*]:-none}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+# Count every check. One without a status did not run, and fails.
+names=(bench-quad mutants-quad bench-top mutants-top place-quad floorplan-quad equiv-quad early-quad early-top)
+passed=0
+failed=()
+for name in "${names[@]}"; do
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed+=("$name")
+  fi
+done
+echo "failed checks: ${failed[*]:-none}"
+echo "${passed} passed, ${#failed[@]} failed, $((SECONDS - start)) s"
+[ ${#failed[@]} -eq 0 ]
