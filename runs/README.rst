@@ -171,3 +171,23 @@ core (macros and taps aside).
      - 0
      - 
      - 
+   * - `r11 <r11_sram_pins_hold.rst>`_
+     - partition
+     - final database, SRAM clocks ahead, hold cells
+     - +95.5 (sign-off +106.9)
+     - 0
+     - +8.4 (FF, sign-off +10.0)
+     - 0
+     - 0
+     - 19,961
+     - 2,734.1
+   * - `r11 <r11_sram_pins_hold.rst>`_
+     - top
+     - final database on the new partition views
+     - +2.2 (sign-off +4.6)
+     - 0
+     - +9.7 (FF, sign-off +9.7)
+     - not recorded
+     - 0
+     - 39,807
+     - 5,640.8
