@@ -134,13 +134,12 @@ change places along the edge. The upper copies have the read port at the
 north end of their span and the lower copies at the south end.
 
 The pin orders are kept in ``flow/pins/`` (``make pin-order``), one line a
-pin with its edge, position along the edge, layer and centre. The partition's
-file matches the layout of run r10 pin for pin. The top's file was written
-from the routed top of commit ``b9664cd`` (run r07). Its west and east edges
-match run r10, but on the north and south edges run r10 has 763 pins at
-other positions or layers on the same edges. The pin placer sets the order
-inside each edge's span at every rebuild, so take the order from the views
-of the layout you integrate, and write the file again after each rebuild.
+pin with its edge, position along the edge, layer and centre. Both files
+were written from the routed levels of run r11, whose pins the layouts of
+run r12 keep (``make handoff`` compares them with the final DEF). The pin
+placer sets the order inside each edge's span at every rebuild, so take the
+order from the views of the layout you integrate, and write the file again
+after each rebuild.
 
 Clocks
 ------
@@ -167,7 +166,7 @@ not from the clock pin. The router stop's own registers must therefore be
 clocked at the same instant as the block's network port registers, which is
 the clock pin plus the insertion delay below. The same holds for the fabric
 and the TAP on their clocks. Mean insertion delays of the final top of run
-r09 (the layout of run r10), from ``make clock-report``:
+r12, from ``make clock-report``:
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +178,28 @@ r09 (the layout of run r10), from ``make clock-report``:
      - FF (ps)
    * - ``core_clk``
      - network port registers (633)
-     - 453.3
-     - 319.8
-     - 243.6
+     - 421.6
+     - 302.8
+     - 234.9
    * - ``fab_clk``
      - the top's registers, register port among them (338)
-     - 649.2
-     - 471.9
-     - 369.5
+     - 416.2
+     - 298.8
+     - 230.8
    * - ``fab_clk``
      - each partition's registers, fabric ports among them (167 a copy)
-     - 547.0 to 561.2
-     - 396.7 to 404.6
-     - 309.2 to 314.2
+     - 387.3 to 397.7
+     - 277.2 to 287.3
+     - 214.4 to 223.3
    * - ``jtag_tck``
      - the TAP's registers (53)
-     - 205.8
-     - 145.8
-     - 111.4
+     - 382.6
+     - 277.1
+     - 215.7
 
 Sign-off requires the network port registers to lie within 5% of the
-period (46.85 ps) of their mean arrival at every corner. They lie -3.7 to
-+12.9 ps about it at SS and -3.0 to +12.4 ps at FF (same report).
+period (46.85 ps) of their mean arrival at every corner. They lie -2.7 to
++15.6 ps about it at SS and -5.9 to +2.5 ps at FF (same report).
 
 Port budgets
 ------------
@@ -329,8 +328,8 @@ least 20,000 ``core_clk`` cycles with ``core_clk`` running, load MBIST_STATUS
 and shift out its 37 bits. Bit 0 is done and bit 1 + k is the fail bit of
 macro k. Loading MBIST_STATUS leaves MBIST mode, which resets the core and
 fabric logic again. Done was seen within 2,807 cycles in the bench run
-``test=mbist`` of run r10, and within 2,679 cycles on the final netlists of
-run r09 (``make tests``).
+``test=mbist`` of run r12, and within 2,679 cycles on the final netlists of
+run r12 (``make tests``).
 
 Supply
 ------
@@ -370,11 +369,11 @@ Power
 
 At the workload (bench run ``test=workload``, every quadrant loading and
 storing at one beat a cycle with every fabric port busy), the block draws
-244.8 mW at TT, 349.7 mA at 0.7 V (run r10). Of this, the four partitions
-draw 197.2 mW, 49.31 mW each. The figure is an estimate, because 88% of it is
+243.3 mW at TT, 347.6 mA at 0.7 V (run r12). Of this, the four partitions
+draw 196.1 mW, 49.01 mW each. The figure is an estimate, because 88% of it is
 SRAM power from the macros' typical-only models and the configured macro
-figures. The static drop at that power was 1.77% on VDD and 2.06% on VSS at
-the top, and 0.24% on each rail inside a partition (run r10). *Power and IR
+figures. The static drop at that power was 1.78% on VDD and 2.06% on VSS at
+the top, and 0.24% on each rail inside a partition (run r12). *Power and IR
 drop* derives the limits and lists the worst nodes.
 
 Hand-off views

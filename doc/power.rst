@@ -499,12 +499,23 @@ How the top's grid came to this
      - 1.77%
      - 2.06%
      - r10
+   * - as above, with the partition's SRAMs clocked ahead (run r11)
+     - 49.01 mW
+     - 1.78%
+     - 2.06%
+     - r12
 
 The estimates of run r05 counted the partitions at their placed power
 without clock trees, half of what their own sign-off runs later gave.
 
 Runs and what is not covered
 ----------------------------
+
+The closing run r12, on the layouts of run r11, gave 49.01 mW and a drop of
+0.241% for the partition, and 243.31 mW with 1.78% on VDD and 2.06% on VSS
+(14.39 mV) for the top. The breakdowns, activities and worst nodes in the
+sections above are those of run r10, the layouts before the SRAM clock
+change, and were not redone for r12.
 
 The partition's figures come from its whole sign-off run in run r10, which
 ended in SIGNOFF PASS. The top's come from its run in the fresh clone of

@@ -475,36 +475,37 @@ Each figure is given once, in this table, with the run that produced it.
      - run
    * - scan shift through all 64 chains of the final netlists
      - each chain shifts with its length and polarity
-     - r09 (``make tests``)
+     - r12 (``make tests``)
    * - MBIST from the TAP on the final netlists
      - done set and all 36 fail bits 0; done read at a capture 2,679
        ``core_clk`` cycles after Update-IR of MBIST_RUN and not at 2,529
-     - r09 (``make mbist-netlist``)
+     - r12 (``make mbist-netlist``)
    * - MBIST in the sign-off bench
      - 2,807 ``core_clk`` cycles (``bench_mbist_cycles``, both levels)
-     - r10 (``runs/signoff.csv``)
+     - r12 (``runs/signoff.csv``)
    * - stuck write-mask bit
      - fail bits 0x00 with the good model and 0xff with the stuck model
-     - r09 (``make mbist-mask``)
+     - r12 (``make mbist-mask``)
    * - four-state reset check
      - 1,160 checks passed, 0 failed
-     - r09 (``make reset-xcheck``)
+     - r12 (``make reset-xcheck``)
    * - SLVT share of the final netlists
-     - 0.1% (partition), 4.3% (top)
-     - r09 (``make vt-share``)
+     - 0.1% (partition), 3.4% (top)
+     - r12 (``make vt-share``)
    * - slack in the shift, capture and MBIST modes
      - passed at SS and FF in all four modes at both levels (84 items at
        the top)
-     - r10 (sign-off slack)
+     - r12 (sign-off slack)
    * - flat timing across both levels, all modes
-     - setup +21.1 ps (SS), hold +9.0 ps (FF)
-     - r09 (``make flat-timing``)
+     - setup +5.4 ps (SS), hold +9.9 ps (FF)
+     - r12 (``make flat-timing``)
    * - mutants caught, partition
-     - 26 of 30 over all modules, 20 of 20 in control logic
-     - r08
+     - 28 of 30 over all modules, 20 of 20 in control logic, with the
+       extra benches; 21 of 30 by the release bench alone
+     - r12 (sign-off mutants, release run)
    * - mutants caught, top
-     - 27 of 30 and 20 of 20
-     - r10
+     - 29 of 30 and 20 of 20
+     - r12 (sign-off mutants)
    * - bench coverage, both levels
      - 100% of lines and 100% of branches
      - sign-off coverage, as given in *Blackcap-MDC*, section Status

@@ -191,3 +191,23 @@ core (macros and taps aside).
      - 0
      - 39,807
      - 5,640.8
+   * - `r12 <r12_closing_release.rst>`_
+     - partition
+     - fresh clone of 9a0eeae, SIGNOFF PASS
+     - sign-off +106.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 19,961
+     - 2,734.1
+   * - `r12 <r12_closing_release.rst>`_
+     - top
+     - fresh clone of 9a0eeae, SIGNOFF PASS
+     - sign-off +2.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 39,203
+     - 5,618.3
