@@ -424,6 +424,101 @@ first bit first.
 With every partition SRAM failing, for example, the status reads
 0x01ffffffff, which holds done and the fail bits of macros 0 to 31.
 
+Reset check
+-----------
+
+Every reset except ``jtag_trst_n`` reaches its flops through a two-flop
+synchronizer that delays the assertion as well as the release, and those
+flops reset synchronously. In the partitions a second synchronizer follows
+the top's. The TAP's state, instruction and ``jtag_tdo`` flops are cleared by
+``jtag_trst_n`` without a clock. *Blackcap-MDC interface* says that every
+output changes only after a rising edge of its clock (section Clocks) and
+that a port's outputs are low while its logic is in reset (section Resets).
+
+``make reset-xcheck`` simulates the top's RTL in four states from a start
+with every flop and memory unknown. It applies all resets together, as at
+power-up, and then each reset alone. ``jtag_tck`` stays stopped for the whole
+run, and the inputs of every port in reset are driven unknown until four
+``fab_clk`` cycles before the release. The control outputs are sampled every
+100 ps in the windows below. Each output counts once in each window, and each
+register access counts once.
+
+The check takes one rule from these. An output that is known stays known
+until a rising edge of its clock, so every output is judged while the clocks
+are stopped, except after power-up, when only ``jtag_tdo`` can be known.
+Once the clocks run, an output whose reset is asserted may be unknown until
+the first rising edge of its clock at which its flops sample that reset, and
+must be known from then on. Before that edge its port still samples the
+unknown inputs. Every other output must be known at all times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - length
+     - outputs judged
+   * - reset asserted, clocks stopped
+     - 5 ns
+     - ``jtag_tdo`` at power-up, every output when one reset is asserted
+       alone
+   * - reset asserted, clocks running
+     - 8 ``fab_clk`` cycles
+     - each output from the first edge that samples its reset asserted, and
+       outputs whose reset is not asserted throughout
+   * - reset asserted, inputs idle
+     - 4 ``fab_clk`` cycles
+     - every output
+   * - released
+     - 60 ns at power-up, 100 ns after one reset
+     - every output
+   * - after traffic
+     - 40 ns
+     - every output
+
+Before a single reset is asserted, the clocks are stopped low, so that the
+reset is asserted between edges. The traffic after each release is one
+register write, three register reads, reads and writes on every fabric port
+and a response for a tag that is not in flight. The bench takes the reset of
+each output from the nets below, so a renamed reset net stops the
+compilation rather than loosening the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - reset seen by the flops
+   * - ``noc_rd_valid``, ``noc_wr_valid``
+     - ``core_clk``
+     - ``core_func_rst_n`` (``core_rst_n`` or ``noc_rst_n``)
+   * - ``noc_rsp_credit``
+     - ``core_clk``
+     - ``link_rst_n`` (``noc_rst_n``)
+   * - ``reg_ack``
+     - ``fab_clk``
+     - ``fab_func_rst_n`` (``fab_rst_n``)
+   * - ``fab_qN_rd_ready``, ``fab_qN_rd_valid``, ``fab_qN_wr_ready``
+     - ``fab_clk``
+     - ``u_quadN.fab_rst_sync_n`` (``fab_rst_n``)
+   * - ``u_quadN.st_out_valid``
+     - ``core_clk``
+     - ``u_quadN.core_rst_sync_n`` (``core_rst_n`` or ``noc_rst_n``)
+   * - ``u_quadN.bist_done``, ``u_quadN.bist_fail``
+     - ``core_clk``
+     - ``u_quadN.bist_rst_sync_n`` (``core_rst_n`` or ``noc_rst_n``)
+   * - ``jtag_tdo``
+     - none
+     - ``jtag_trst_n``, without a clock
+
+A flop that has lost its reset but whose D input is known during reset, such
+as ``noc_rd_valid`` on ``rd_send``, becomes known one edge later than its
+port's other flops. It is caught only in the window with the clocks running
+after power-up, where the failure reads as follows.
+
+.. code-block:: text
+
+   XCHECK FAIL power-up, clocks running: noc_rd_valid unknown at 7.4 ns, its flops in reset from 7.3 ns
+
 Running the checks
 ------------------
 
@@ -535,6 +630,9 @@ project and its build and looks for the script's failure line.
    * - ``make reset-xcheck``
      - ``fab_rd_valid`` of the partitions without its reset
      - ``fab_qN_rd_valid`` unknown
+   * - ``make reset-xcheck``
+     - ``noc_rd_valid`` without its reset
+     - ``noc_rd_valid`` unknown
    * - ``make vt-share``
      - a netlist with three SLVT cells in four as the partition's
      - SLVT share over the limit

@@ -10,6 +10,13 @@ module reset_xcheck_tb;
   localparam int TOP_CONTROLS = 17;
   localparam int QUAD_CONTROLS = 10;
 
+  localparam real STOPPED_SPAN = 5.0;
+
+  // Hold each reset for 8 fab_clk cycles with the clocks running. That is
+  // more than the four cycles of every clock that the interface asks for, and
+  // it covers the partitions' second synchronizers.
+  localparam real RESET_HOLD = 8 * FAB_PERIOD;
+
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
   logic jtag_tck = 1'b0;
@@ -132,11 +139,30 @@ module reset_xcheck_tb;
     .jtag_tdo        (jtag_tdo)
   );
 
-  // Run the clocks from time 0, TCK stays stopped
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+  // Run core_clk and fab_clk while clocks_run is set, TCK stays stopped
+  bit clocks_run = 1'b0;
+
+  always begin
+    wait (clocks_run);
+    #(CORE_PERIOD / 2.0) core_clk = 1'b1;
+    #(CORE_PERIOD / 2.0) core_clk = 1'b0;
+  end
+
+  always begin
+    wait (clocks_run);
+    #(FAB_PERIOD / 2.0) fab_clk = 1'b1;
+    #(FAB_PERIOD / 2.0) fab_clk = 1'b0;
+  end
+
+  // Let both clocks finish their cycle and stop low, then move off their grid
+  task automatic stop_clocks();
+    clocks_run = 1'b0;
+    #(FAB_PERIOD + 0.31);
+  endtask
 
   // Gather the control outputs
+  localparam int CONTROLS = TOP_CONTROLS + 4 * QUAD_CONTROLS;
+
   wire [TOP_CONTROLS-1:0] top_controls = {
     noc_rd_valid, noc_wr_valid, noc_rsp_credit, reg_ack, fab_rd_ready, fab_rd_valid, fab_wr_ready,
     jtag_tdo
@@ -163,38 +189,127 @@ module reset_xcheck_tb;
     "bist_fail[3]", "bist_fail[2]", "bist_fail[1]", "bist_fail[0]"
   };
 
+  function automatic logic control_value(int k);
+    if (k < TOP_CONTROLS)
+      return top_controls[TOP_CONTROLS - 1 - k];
+    k -= TOP_CONTROLS;
+    return quad_controls[k / QUAD_CONTROLS][QUAD_CONTROLS - 1 - k % QUAD_CONTROLS];
+  endfunction
+
+  function automatic string control_name(int k);
+    if (k < TOP_CONTROLS)
+      return top_names[k];
+    k -= TOP_CONTROLS;
+    return $sformatf("u_quad%0d.%s", k / QUAD_CONTROLS, quad_names[k % QUAD_CONTROLS]);
+  endfunction
+
+  // Group the outputs by the reset that their flops see after the
+  // synchronizers. Every group resets synchronously on core_clk or fab_clk,
+  // except the TAP, which clears jtag_tdo without a clock.
+  localparam int CORE = 0;
+  localparam int LINK = 1;
+  localparam int REGISTER = 2;
+  localparam int QUAD_FABRIC = 3;
+  localparam int QUAD_CORE = 7;
+  localparam int QUAD_BIST = 11;
+  localparam int TAP = 15;
+  localparam int GROUPS = 16;
+  localparam bit [GROUPS-1:0] ON_FAB_CLK = 16'h007c;
+
+  wire [GROUPS-1:0] group_reset_n = {
+    jtag_trst_n,
+    dut.u_quad3.bist_rst_sync_n, dut.u_quad2.bist_rst_sync_n,
+    dut.u_quad1.bist_rst_sync_n, dut.u_quad0.bist_rst_sync_n,
+    dut.u_quad3.core_rst_sync_n, dut.u_quad2.core_rst_sync_n,
+    dut.u_quad1.core_rst_sync_n, dut.u_quad0.core_rst_sync_n,
+    dut.u_quad3.fab_rst_sync_n, dut.u_quad2.fab_rst_sync_n,
+    dut.u_quad1.fab_rst_sync_n, dut.u_quad0.fab_rst_sync_n,
+    dut.fab_func_rst_n, dut.link_rst_n, dut.core_func_rst_n
+  };
+
+  function automatic int group_of(int k);
+    if (k < 2)
+      return CORE;
+    if (k == 2)
+      return LINK;
+    if (k == 3)
+      return REGISTER;
+    if (k < 16)
+      return QUAD_FABRIC + 3 - (k - 4) % 4;
+    if (k == 16)
+      return TAP;
+    k -= TOP_CONTROLS;
+    return (k % QUAD_CONTROLS == 0 ? QUAD_CORE : QUAD_BIST) + k / QUAD_CONTROLS;
+  endfunction
+
+  // Note the first rising edge at which each group's flops sample their
+  // reset low. The reset nets are read before that edge's flop updates.
+  bit in_reset [GROUPS];
+  realtime in_reset_at [GROUPS];
+
+  function automatic void note_reset(bit fabric);
+    for (int g = 0; g < GROUPS; g++)
+      if (g != TAP && ON_FAB_CLK[g] == fabric && group_reset_n[g] === 1'b0 && !in_reset[g]) begin
+        in_reset[g] = 1'b1;
+        in_reset_at[g] = $realtime;
+      end
+  endfunction
+
+  always @(posedge core_clk) note_reset(1'b0);
+  always @(posedge fab_clk) note_reset(1'b1);
+
   int passed;
   int failed;
 
+  // Judge an output always, only where its reset acts without a clock, or
+  // from the first edge that samples its reset
+  typedef enum {JUDGE_ALL, JUDGE_ASYNC, JUDGE_AFTER_RESET} judging_t;
+
   // Sample every control output each 100 ps over a window and report each one once
-  task automatic watch(string phase, realtime span);
-    realtime first_unknown [string];
+  task automatic watch(string phase, realtime span, judging_t judging);
+    realtime first_unknown [int];
+    realtime first_unknown_in_reset [int];
     realtime finish;
-    string name;
+    int group;
+    int skipped;
+    for (int g = 0; g < GROUPS; g++) begin
+      in_reset[g] = g == TAP && jtag_trst_n === 1'b0;
+      in_reset_at[g] = $realtime;
+    end
     finish = $realtime + span;
     while ($realtime < finish) begin
       #0.1;
-      for (int k = 0; k < TOP_CONTROLS; k++)
-        if ($isunknown(top_controls[TOP_CONTROLS - 1 - k]) && !first_unknown.exists(top_names[k]))
-          first_unknown[top_names[k]] = $realtime;
-      for (int q = 0; q < 4; q++)
-        for (int k = 0; k < QUAD_CONTROLS; k++) begin
-          name = $sformatf("u_quad%0d.%s", q, quad_names[k]);
-          if ($isunknown(quad_controls[q][QUAD_CONTROLS - 1 - k]) && !first_unknown.exists(name))
-            first_unknown[name] = $realtime;
+      for (int k = 0; k < CONTROLS; k++)
+        if ($isunknown(control_value(k))) begin
+          group = group_of(k);
+          if (!first_unknown.exists(k))
+            first_unknown[k] = $realtime;
+          if (in_reset[group] && $realtime > in_reset_at[group] && !first_unknown_in_reset.exists(k))
+            first_unknown_in_reset[k] = $realtime;
         end
     end
-    for (int k = 0; k < TOP_CONTROLS; k++)
-      judge(phase, top_names[k], first_unknown);
-    for (int q = 0; q < 4; q++)
-      for (int k = 0; k < QUAD_CONTROLS; k++)
-        judge(phase, $sformatf("u_quad%0d.%s", q, quad_names[k]), first_unknown);
+    skipped = 0;
+    for (int k = 0; k < CONTROLS; k++) begin
+      group = group_of(k);
+      if (judging == JUDGE_ALL)
+        judge(phase, k, first_unknown, "");
+      else if (!in_reset[group] && judging == JUDGE_ASYNC)
+        skipped++;
+      else if (!in_reset[group])
+        judge(phase, k, first_unknown, "");
+      else
+        judge(phase, k, first_unknown_in_reset,
+              $sformatf(", its flops in reset from %0.1f ns", in_reset_at[group]));
+    end
+    if (skipped > 0)
+      $display("XCHECK NOTE %s: %0d outputs with a synchronous reset not judged before a clock edge",
+               phase, skipped);
   endtask
 
-  function automatic void judge(string phase, string name, realtime first_unknown [string]);
-    if (first_unknown.exists(name)) begin
+  function automatic void judge(string phase, int k, realtime first_unknown [int], string since);
+    if (first_unknown.exists(k)) begin
       failed++;
-      $display("XCHECK FAIL %s: %s unknown at %0.1f ns", phase, name, first_unknown[name]);
+      $display("XCHECK FAIL %s: %s unknown at %0.1f ns%s", phase, control_name(k), first_unknown[k], since);
     end
     else
       passed++;
@@ -306,31 +421,34 @@ module reset_xcheck_tb;
     end
   endfunction
 
-  // Assert one reset alone between clock edges, watch it act and watch the release
-  task automatic reset_alone(string name, realtime hold, realtime settle);
-    $display("XCHECK STEP %s asserted alone", name);
-    #0.31;
+  task automatic set_reset(string name, logic value);
     case (name)
-      "core_rst_n": core_rst_n = 1'b0;
-      "noc_rst_n": noc_rst_n = 1'b0;
-      "fab_rst_n": fab_rst_n = 1'b0;
-      default: jtag_trst_n = 1'b0;
+      "core_rst_n": core_rst_n = value;
+      "noc_rst_n": noc_rst_n = value;
+      "fab_rst_n": fab_rst_n = value;
+      default: jtag_trst_n = value;
     endcase
+  endtask
+
+  // Assert one reset alone with the clocks stopped, start them, then release
+  task automatic reset_alone(string name);
+    stop_clocks();
+    $display("XCHECK STEP %s asserted alone, clocks stopped", name);
+    set_reset(name, 1'b0);
     port_inputs(name, 1'bx);
-    #(settle);
-    watch({name, " held"}, hold);
+    watch({name, " held, clocks stopped"}, STOPPED_SPAN, JUDGE_ALL);
+
+    $display("XCHECK STEP %s held, clocks started", name);
+    clocks_run = 1'b1;
+    watch({name, " held, clocks running"}, RESET_HOLD, JUDGE_AFTER_RESET);
     port_inputs(name, 1'b0);
-    watch({name, " held, idle inputs"}, 4 * FAB_PERIOD);
-    case (name)
-      "core_rst_n": core_rst_n = 1'b1;
-      "noc_rst_n": noc_rst_n = 1'b1;
-      "fab_rst_n": fab_rst_n = 1'b1;
-      default: jtag_trst_n = 1'b1;
-    endcase
+    watch({name, " held, idle inputs"}, 4 * FAB_PERIOD, JUDGE_ALL);
+
+    set_reset(name, 1'b1);
     $display("XCHECK STEP %s released", name);
-    watch({name, " released"}, 100.0);
+    watch({name, " released"}, 100.0, JUDGE_ALL);
     exercise({name, " released"});
-    watch({name, " after traffic"}, 40.0);
+    watch({name, " after traffic"}, 40.0, JUDGE_ALL);
   endtask
 
   initial begin
@@ -338,15 +456,17 @@ module reset_xcheck_tb;
     passed = 0;
     failed = 0;
 
-    // Power-up: every reset low together. The resets have acted after the
-    // synchronizers and one more edge, so 6 fab_clk cycles is ample.
-    $display("XCHECK STEP power-up, all resets low, TCK stopped");
-    wait_fab(6);
-    watch("power-up held", 10 * FAB_PERIOD);
+    // Power-up: every reset low together, no clock edge yet
+    $display("XCHECK STEP power-up, all resets low, clocks stopped");
+    watch("power-up, clocks stopped", STOPPED_SPAN, JUDGE_ASYNC);
+
+    $display("XCHECK STEP power-up, clocks started, resets still low");
+    clocks_run = 1'b1;
+    watch("power-up, clocks running", RESET_HOLD, JUDGE_AFTER_RESET);
 
     // Make the inputs idle before the release
     port_inputs("all", 1'b0);
-    watch("power-up idle inputs", 4 * FAB_PERIOD);
+    watch("power-up idle inputs", 4 * FAB_PERIOD, JUDGE_ALL);
     #0.37;
     fab_rst_n = 1'b1;
     #0.53;
@@ -355,15 +475,14 @@ module reset_xcheck_tb;
     core_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
     $display("XCHECK STEP power-up released");
-    watch("power-up released", 60.0);
+    watch("power-up released", 60.0, JUDGE_ALL);
     exercise("power-up released");
-    watch("power-up after traffic", 40.0);
+    watch("power-up after traffic", 40.0, JUDGE_ALL);
 
-    // Every reset alone, each held for more than four cycles of its clocks
-    reset_alone("core_rst_n", 8 * CORE_PERIOD, 6 * CORE_PERIOD);
-    reset_alone("noc_rst_n", 4 * FAB_PERIOD, 6 * FAB_PERIOD);
-    reset_alone("fab_rst_n", 8 * FAB_PERIOD, 6 * FAB_PERIOD);
-    reset_alone("jtag_trst_n", 20.0, 0.5);
+    reset_alone("core_rst_n");
+    reset_alone("noc_rst_n");
+    reset_alone("fab_rst_n");
+    reset_alone("jtag_trst_n");
 
     $display("XCHECK DONE %0d passed, %0d failed", passed, failed);
     $finish;
