@@ -48,7 +48,7 @@
     }
   ],
   "bench": {
-    "top": "blackcap_mdc_tb",
+    "top": "mdc_quadrant_tb",
     "files": [
       "rtl/common/mdc_pkg.sv",
       "rtl/common/clock_gate.sv",
@@ -65,49 +65,18 @@
       "rtl/quad/mdc_quadrant.sv",
       "rtl/quad/quad_bist.sv",
       "rtl/quad/store_xbar.sv",
-      "rtl/top/agu_load.sv",
-      "rtl/top/agu_store.sv",
-      "rtl/top/blackcap_mdc.sv",
-      "rtl/top/chunk_walker.sv",
-      "rtl/top/mbist_ctrl.sv",
-      "rtl/top/noc_port.sv",
-      "rtl/top/reg_port.sv",
-      "rtl/top/reg_port_core.sv",
-      "rtl/top/reg_port_fab.sv",
-      "rtl/top/req_arb.sv",
-      "rtl/top/rsp_steer.sv",
-      "rtl/top/store_stage.sv",
-      "rtl/top/tap_ctrl.sv",
-      "rtl/top/tap_flop.sv",
-      "rtl/top/thread_seq.sv",
-      "rtl/top/txn_tracker.sv",
-      "rtl/models/fakeram7_64x256.sv",
-      "rtl/models/fakeram_256x128.sv",
       "rtl/models/fakeregfile_128x64.sv",
-      "model/mdc_ref_model.sv",
-      "tb/mdc_scoreboard.sv",
-      "tb/mdc_noc_stop.sv",
-      "tb/mdc_reg_driver.sv",
-      "tb/mdc_fab_agent.sv",
-      "tb/mdc_tap_driver.sv",
-      "tb/blackcap_mdc_tb.sv"
+      "tb/mdc_quadrant_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_quad0",
-    "seconds": 5,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=fill",
-      "+test=unaligned_loads",
-      "+test=unaligned_stores",
-      "+test=strided",
-      "+test=packed",
-      "+test=ordering",
-      "+test=credits",
-      "+test=resets_core",
-      "+test=resets_fab",
+      "+test=loads",
+      "+test=stores",
+      "+test=resets",
       "+test=mbist",
-      "+test=tap"
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",
