@@ -1,0 +1,18 @@
+# Top level in mbist mode: power and drop of that mode, a measurement run with
+# --only power ir beside the sign-off configuration, whose limits and
+# settings it shares. Each partition counts with its own run in mbist mode.
+name = "blackcap_mdc_mbist_power"
+include = ["signoff/blackcap_mdc.limits.toml", "signoff/blackcap_mdc.bumps.toml", "signoff/blackcap_mdc.base.toml"]
+
+[[macro]]
+name = "mdc_quadrant"
+lef = "build/quad/views/mdc_quadrant.lef"
+gds = "build/quad/final.gds"
+lib = { slow = "build/quad/views/mdc_quadrant_SS.lib", typical = "build/quad/views/mdc_quadrant_TT.lib", fast = "build/quad/views/mdc_quadrant_FF.lib" }
+report = "build/testpower/mdc_quadrant_mbist_power/report.json"
+
+[power]
+mode = "mbist"
+workload = "test=mbist"
+from_ns = "mbist_from_ns"
+to_ns = "mbist_to_ns"
