@@ -60,13 +60,20 @@ set tapcell(distance) 25
 set tapcell(halo) 2.0
 
 # Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6. The M5
-# straps stand at a third of the M6 pitch: the SRAMs take their supply from
-# M4 stripes across their width, and at 5.4 um each stripe met one or two M5
-# straps, which left 0.76% of drop at the SRAMs against 0.05 mV in the logic.
+# straps stand every 1.8 um: the SRAMs take their supply from M4 stripes
+# across their width, and at 5.4 um each stripe met one or two M5 straps,
+# which left 0.76% of drop at the SRAMs against 0.05 mV in the logic.
+#
+# The M6 pins stand every 2.7 um. Sign-off feeds a block's supply current
+# into the top at the middle of each pin, so each pin's share of it runs
+# through one M6 to M7 via stack and up an M7 strap to the nearest M8 strap.
+# At 5.4 um that path took 0.9 of the top's 2.6% of drop in MBIST mode, and
+# halving each pin's current took the top from 2.62% to 2.07% and this
+# partition from 0.24% to 0.16% (own estimates on the placed databases).
 set power(pins) {M6}
 set power(straps) {
     {M5 0.12 0.072 1.8 0.3}
-    {M6 0.288 0.096 5.4 0.513}
+    {M6 0.288 0.096 2.7 0.513}
 }
 set power(connects) {
     {M2 M5 {}}

@@ -42,7 +42,11 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 set spine_inputs [get_ports {ld_* st_cmd_* bist_start}]
 set spine_outputs [get_ports {st_out_* bist_done bist_fail*}]
 set_input_delay {*}$core -max $spine_budget $spine_inputs
-set_input_delay {*}$core -min 0.0 $spine_inputs
+# The top's spine flops change ld_*, st_cmd_* and bist_start no earlier than
+# 32 ps after this mean clock arrival at FF (clock to output and spine wire,
+# flat routed timing). Hold is therefore timed from 20 ps, which leaves 12 ps
+# for a later top.
+set_input_delay {*}$core -min 20.0 $spine_inputs
 set_output_delay {*}$core -max $spine_budget $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs
 
