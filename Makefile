@@ -142,12 +142,12 @@ FORCE:
 # each partition drawing the power of its own placement, and pictures of the
 # top's layout
 $(BUILD)/top/block_power.tcl: export FLOW_BLOCK_DB := $(BUILD)/quad/detail_place.odb
-$(BUILD)/top/block_power.tcl: $(BUILD)/quad/detail_place.odb flow/block_power.tcl flow/common.tcl \
+$(BUILD)/top/block_power.tcl: $(BUILD)/quad/detail_place.odb $(views)/mdc_quadrant_TT.lib flow/block_power.tcl flow/common.tcl \
     flow/blackcap_mdc.cfg.tcl tools/flow.mk
 	$(call run-layout,top,blackcap_mdc,block_power,TT)
 
 .PHONY: ir-top picture-top congestion-top
-ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl flow/ir_estimate.tcl
+ir-top: $(BUILD)/top/detail_place.odb $(BUILD)/top/block_power.tcl $(views)/mdc_quadrant_TT.lib flow/ir_estimate.tcl
 	$(call run-layout,top,blackcap_mdc,ir_estimate,TT)
 
 # Draw the routed top from its GDS, with the blocks and SRAMs labelled
@@ -167,6 +167,12 @@ $(BUILD)/top/finish.stamp: $(BUILD)/top/slew_eco.odb
 
 # The top's stages also read the wrapper that runs them
 $(foreach stage,$(layout.stages) route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))
+
+# The stages that time at FF also read the partition's FF view, so it must be
+# among their inputs. A top built before that view was rebuilt otherwise kept
+# the view of the earlier partition.
+$(foreach stage,cts global_route detail_route route_eco finish, \
+    $(eval $(BUILD)/top/$(stage).stamp: $(views)/mdc_quadrant_FF.lib))
 
 # The top's layout takes each partition's from the routed partition
 top.block_gds := $(BUILD)/quad/final.gds
