@@ -224,3 +224,41 @@ Findings of the design work
      - The spine is 60 um wide and the die edge 6 um, which makes the die a
        square of about 265 um.
      - top global route with its congestion map
+   * - D5
+     - The drop was judged at the mean power of the whole workload run, in
+       which the full-rate streams take a quarter of the cycles, not at the
+       heaviest draw that the limit is stated for.
+     - high
+     - Both levels take their power over the full-rate window that their
+       workload run prints (``peak_from_ns`` to ``peak_to_ns``), and the
+       partition's from its own bench, whose workload keeps ``ld_*``, the
+       store stream and both fabric ports busy on every cycle.
+     - ``test=workload`` of both benches, sign-off power and ir
+   * - D6
+     - In MBIST mode the fabric-side ports of the 32 partition SRAMs run on
+       ``core_clk``, which by the SRAM models adds about 14 mW a partition
+       over the functional peak, and the top's VSS drop then exceeds its
+       share.
+     - high
+     - The partition's M6 supply pins stand every 2.7 um instead of 5.4 um,
+       so each pin carries half the current into the top, and the top's M7
+       pairs straddle the line through each partition's pin middles. The
+       drop is then met at the MBIST power, and the test architecture is
+       unchanged.
+     - MBIST and shift power configurations of both levels
+   * - D7
+     - The partition's spine inputs were timed for hold from the mean clock
+       arrival, although the top's spine flops change them 32 ps later at the
+       earliest, and about 290 hold buffers a partition padded them.
+     - low
+     - Hold on ``ld_*``, ``st_cmd_*`` and ``bist_start`` is timed from 20 ps
+       after the mean arrival, which flat timing proves at FF in every mode.
+     - ``make flat-timing``
+   * - D8
+     - The top's clock tree, routing and finish stages read the partition's
+       FF view without listing it as an input, so a rebuilt partition left a
+       top timed against the earlier view, and two builds of one commit
+       differed.
+     - medium
+     - The views are inputs of the stages that read them.
+     - two builds of one commit with equal routed DEF

@@ -120,16 +120,23 @@ set tapcell(halo) 2.0
 # core's edge to the first strap, which is VSS.
 #
 # Sign-off feeds each supply pin of a hardened block or SRAM at the middle of
-# the pin's shape. The M7 straps therefore run at the M6 pin pitch of the
-# partitions, with a VDD strap over the middle of every partition and a VSS
-# strap 0.8 um before it. At 10.8 um the partitions' pin middles lay 2.9 um
-# of M6 from the nearest strap, which took 9 mV of the 19.4 mV worst drop.
+# the pin's shape, so all of a partition's current enters the top along the
+# vertical line through its middle. The M7 pairs straddle that line, the VSS
+# strap ending and the VDD strap starting 0.128 um from it. From each pin the
+# current climbs one M6 to M7 via stack and runs along an M7 strap to the
+# nearest M8 strap of its net. At 10.8 um the pin middles lay 2.9 um of M6
+# from the nearest strap, which took 9 mV of the 19.4 mV worst drop. With the
+# partitions' pins every 5.4 um the M7 path took 0.9 of 2.6% in MBIST mode,
+# and pins every 2.7 um brought VSS from 2.62% to 2.03% there (own estimate on
+# the placed top, partitions at 64 mW). M7 pairs every 2.7 um gave 1.85%,
+# but the longest core_clk arrival then grew from 495 to 523 ps at SS, the
+# network inputs took six hold buffers each, and setup fell to -0.3 ps.
 # M5 straps at 2.7 um, for the spine SRAMs' M4 pins, overflowed global
 # routing by 48,402 tracks at first and left -24 ps of setup after repair.
 set power(pins) {M9}
 set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_left, 6.25)}
 set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_bottom, 6.25)}
-set m7_offset {fmod($block_middle_x - 0.8 - $core_left + 54.0, 5.4)}
+set m7_offset {fmod($block_middle_x - 0.672 - $core_left + 54.0, 5.4)}
 set power(straps) [list \
     {M5 0.12 0.072 5.4 0.3} \
     {M6 0.288 0.096 5.4 0.513} \
@@ -212,6 +219,12 @@ set timing(corners) {SS FF}
 set timing(hold_margin) 10.0
 set timing(setup_margin) 0.0
 
+# Leave the network inputs' hold to the routed ECO. Repaired at the clock
+# tree and at global route on estimated wires, they took four to six buffers
+# each and kept 18 to 39 ps over hold at FF once routed, which cost up to
+# 20 ps of setup at SS.
+set timing(hold_at_route) {noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag* noc_rsp_data*}
+
 # Clock trees. The partitions' clock pins stay on the tree, which balances
 # them by the insertion delay of their views. The spine SRAMs' clock pins
 # stay off the tree builder, which would put them on a macro tree of their
@@ -247,9 +260,8 @@ set route(slew_margin) 10
 set route(eco) 1
 set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
 # Aim 12 ps over hold at the input ports, timed at FF alone on the
-# extracted routes as sign-off times them. More margin costs setup at SS on
-# the network inputs whose registers are clocked late, which already carry
-# the hold buffers of the earlier repairs.
+# extracted routes as sign-off times them. A BUFx2 adds 12 to 13 ps there
+# and costs 30 to 40 ps of setup at SS.
 set route(eco_hold_margin) 12.0
 set route(eco_hold_passes) 8
 # Setup slack that the routed ECO aims for at SS by sizes and thresholds

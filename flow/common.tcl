@@ -80,12 +80,35 @@ proc read_routed_parasitics {} {
     read_spef -name routed $build/$stage.spef
 }
 
-# Repair hold, with the kit's hold cells freed where the settings name them
+# Repair hold, with the kit's hold cells freed where the settings name them.
+# The nets of the inputs in timing(hold_at_route) stay untouched meanwhile,
+# so that the routed ECO alone repairs their hold.
 proc repair_hold {margin} {
     global cells
     if {[info exists cells(hold_cells)]} { unset_dont_use $cells(hold_cells) }
+    set held [held_input_nets]
+    if {[llength $held]} { set_dont_touch $held }
     repair_timing -hold -hold_margin $margin
+    if {[llength $held]} { unset_dont_touch $held }
     if {[info exists cells(hold_cells)]} { set_dont_use $cells(hold_cells) }
+}
+
+# Nets on the path of each input in timing(hold_at_route) to its register
+proc held_input_nets {} {
+    global timing
+    if {![info exists timing(hold_at_route)]} { return {} }
+    set nets {}
+    foreach port [get_ports $timing(hold_at_route)] {
+        foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] eq "output"} {
+                    lappend nets [get_nets -of_objects $pin]
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
 }
 
 proc apply_routing_layers {} {
@@ -199,6 +222,8 @@ proc worst_slack_of {delay} {
 
 # Report skew and latency of every clock in each scene of the first mode
 proc report_clock_trees {file} {
+    # Empty the file first, since each report below appends to it
+    close [open $file w]
     set scenes [lsearch -all -inline [lmap scene [get_scenes] {get_name $scene}] [lindex $::timing(modes) 0]*]
     foreach scene $scenes {
         report_clock_skew -scenes $scene >> $file

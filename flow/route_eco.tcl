@@ -12,6 +12,12 @@ read_db $build/detail_route.odb
 apply_routing_layers
 read_routed_parasitics
 read_constraints $timing(modes) {} routed
+
+# Read the constraints again now that the scenes have the parasitics. At
+# the first reading the clock nets had no wires yet, so the budgets counted
+# from a register whose extracted arrival lay 7 ps before the mean at FF,
+# and the network inputs took a hold buffer more than sign-off needs.
+read_constraints_again $timing(modes)
 report_slack_summary route_eco_first min
 report_checks -path_delay min -group_path_count 20 -format end > $build/route_eco_first.hold
 
