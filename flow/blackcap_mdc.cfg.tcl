@@ -121,10 +121,11 @@ set tapcell(halo) 2.0
 #
 # Sign-off feeds each supply pin of a hardened block or SRAM at the middle of
 # the pin's shape, so all of a partition's current enters the top along the
-# vertical line through its middle. The M7 pairs straddle that line, the VSS
-# strap ending and the VDD strap starting 0.128 um from it. From each pin the
-# current climbs one M6 to M7 via stack and runs along an M7 strap to the
-# nearest M8 strap of its net. At 10.8 um the pin middles lay 2.9 um of M6
+# vertical line through its middle. The offset gives the middle of the first
+# strap, which is VSS: its middle stands 0.672 um before that line, and the
+# VDD strap's 0.128 um after it, so the VDD strap covers the line and the VSS
+# strap ends 0.4 um before it. From each pin the current climbs one M6 to M7
+# via stack and runs along an M7 strap to the nearest M8 strap of its net. At 10.8 um the pin middles lay 2.9 um of M6
 # from the nearest strap, which took 9 mV of the 19.4 mV worst drop. With the
 # partitions' pins every 5.4 um the M7 path took 0.9 of 2.6% in MBIST mode,
 # and pins every 2.7 um brought VSS from 2.62% to 2.03% there (own estimate on

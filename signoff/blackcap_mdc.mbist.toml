@@ -11,7 +11,11 @@ gds = "build/quad/final.gds"
 lib = { slow = "build/quad/views/mdc_quadrant_SS.lib", typical = "build/quad/views/mdc_quadrant_TT.lib", fast = "build/quad/views/mdc_quadrant_FF.lib" }
 report = "build/testpower/mdc_quadrant_mbist_power/report.json"
 
+# Each partition counts at the power of its own run in mbist mode (run r13).
+# Named only by its report, from a run of power and ir alone, it counted at
+# 0 mW.
 [power]
+macro_mw.mdc_quadrant = 64.692
 mode = "mbist"
 workload = "test=mbist"
 from_ns = "mbist_from_ns"
