@@ -241,10 +241,10 @@ Findings of the design work
        share.
      - high
      - The partition's M6 supply pins stand every 2.7 um instead of 5.4 um,
-       so each pin carries half the current into the top, and the top's M7
-       pairs straddle the line through each partition's pin middles. The
-       drop is then met at the MBIST power, and the test architecture is
-       unchanged.
+       so each pin carries half the current into the top, and the top's VSS
+       M7 straps end 0.4 um before the line through each partition's pin
+       middles instead of 0.528 um. The drop is then met at the MBIST power
+       (0.264% and 2.089%), and the test architecture is unchanged.
      - MBIST and shift power configurations of both levels
    * - D7
      - The partition's spine inputs were timed for hold from the mean clock

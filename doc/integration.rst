@@ -83,9 +83,16 @@ it. The boundary budgets that the partition is built to:
      - 375 ps
      - no function there, the spine budget keeps the paths bounded
 
-A partition's supply pins are its M6 straps, 21 for each rail, running the
-whole width at a pitch of 5.4 um. The top joins them to its M7 straps,
-which stand at the same pitch with a VDD strap over the middle of each copy.
+The data on ``ld_*``, ``st_cmd_*`` and ``bist_start`` must not change
+earlier than 20 ps after the partition's mean clock arrival, since the
+partition times its hold from there. The top's spine flops change them 32 ps
+after it at the earliest (flat routed timing at FF, run r13), and
+``make flat-timing`` proves the hold of every copy.
+
+A partition's supply pins are its M6 straps, 42 for each rail, running the
+whole width at a pitch of 2.7 um. The top joins them to its M7 straps, which
+stand every 5.4 um with a VDD strap over the middle of each copy and a VSS
+strap ending 0.4 um before it.
 The partitions' clock pins are on the top's clock trees, which balance them
 by the insertion delay of the partition's timing views.
 
@@ -135,8 +142,8 @@ north end of their span and the lower copies at the south end.
 
 The pin orders are kept in ``flow/pins/`` (``make pin-order``), one line a
 pin with its edge, position along the edge, layer and centre. Both files
-were written from the routed levels of run r11, whose pins the layouts of
-run r12 keep (``make handoff`` compares them with the final DEF). The pin
+were written from the routed levels of run r13 (``make handoff`` compares
+them with the final DEF). The pin
 placer sets the order inside each edge's span at every rebuild, so take the
 order from the views of the layout you integrate, and write the file again
 after each rebuild.
@@ -166,7 +173,7 @@ not from the clock pin. The router stop's own registers must therefore be
 clocked at the same instant as the block's network port registers, which is
 the clock pin plus the insertion delay below. The same holds for the fabric
 and the TAP on their clocks. Mean insertion delays of the final top of run
-r12, from ``make clock-report``:
+r13, from ``make clock-report``:
 
 .. list-table::
    :header-rows: 1
@@ -178,24 +185,24 @@ r12, from ``make clock-report``:
      - FF (ps)
    * - ``core_clk``
      - network port registers (633)
-     - 421.6
-     - 302.8
-     - 234.9
+     - 460.0
+     - 329.4
+     - 254.2
    * - ``fab_clk``
      - the top's registers, register port among them (338)
-     - 416.2
-     - 298.8
-     - 230.8
+     - 418.0
+     - 298.4
+     - 229.5
    * - ``fab_clk``
      - each partition's registers, fabric ports among them (167 a copy)
-     - 387.3 to 397.7
-     - 277.2 to 287.3
-     - 214.4 to 223.3
+     - 399.9 to 402.9
+     - 289.7 to 291.5
+     - 224.6 to 227.7
    * - ``jtag_tck``
      - the TAP's registers (53)
-     - 382.6
-     - 277.1
-     - 215.7
+     - 305.4
+     - 222.7
+     - 174.8
 
 Sign-off requires the network port registers to lie within 5% of the
 period (46.85 ps) of their mean arrival at every corner. They lie -2.7 to
@@ -328,8 +335,8 @@ least 20,000 ``core_clk`` cycles with ``core_clk`` running, load MBIST_STATUS
 and shift out its 37 bits. Bit 0 is done and bit 1 + k is the fail bit of
 macro k. Loading MBIST_STATUS leaves MBIST mode, which resets the core and
 fabric logic again. Done was seen within 2,807 cycles in the bench run
-``test=mbist`` of run r12, and within 2,679 cycles on the final netlists of
-run r12 (``make tests``).
+``test=mbist`` of run r13, and within 2,679 cycles on the final netlists of
+run r13 (``make tests``).
 
 Supply
 ------
@@ -367,14 +374,18 @@ take their supply through these. The straps, vias and drops are tabulated in
 Power
 -----
 
-At the workload (bench run ``test=workload``, every quadrant loading and
-storing at one beat a cycle with every fabric port busy), the block draws
-243.3 mW at TT, 347.6 mA at 0.7 V (run r12). Of this, the four partitions
-draw 196.1 mW, 49.01 mW each. The figure is an estimate, because 88% of it is
-SRAM power from the macros' typical-only models and the configured macro
-figures. The static drop at that power was 1.78% on VDD and 2.06% on VSS at
-the top, and 0.24% on each rail inside a partition (run r12). *Power and IR
-drop* derives the limits and lists the worst nodes.
+At the peak (the full-rate window of bench run ``test=workload``, every
+quadrant streaming with every fabric port reading and writing), the block
+draws 293.1 mW at TT, 418.7 mA at 0.7 V (run r13). Each partition counts
+with the 60.46 mW of its own full-rate run. MBIST mode draws more, 305.6 mW,
+because the fabric-side ports of the partition SRAMs run on ``core_clk``
+there, and scan shift at 10 ns draws 103.4 mW. The figures are estimates,
+because most of the power is SRAM power from the macros' typical-only
+models and the configured macro figures. The static drop at the peak is
+1.83% on VDD and 2.04% on VSS at the top and 0.21% inside a partition, and
+in MBIST mode 2.09% on VSS at the top and 0.26% inside a partition, within
+the shares of 2.1% and 0.3%. *Power and IR drop* derives the limits and
+lists the worst nodes.
 
 Hand-off views
 --------------

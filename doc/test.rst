@@ -570,37 +570,39 @@ Each figure is given once, in this table, with the run that produced it.
      - run
    * - scan shift through all 64 chains of the final netlists
      - each chain shifts with its length and polarity
-     - r12 (``make tests``)
+     - r13 (``make tests``)
    * - MBIST from the TAP on the final netlists
      - done set and all 36 fail bits 0; done read at a capture 2,679
        ``core_clk`` cycles after Update-IR of MBIST_RUN and not at 2,529
-     - r12 (``make mbist-netlist``)
-   * - MBIST in the sign-off bench
-     - 2,807 ``core_clk`` cycles (``bench_mbist_cycles``, both levels)
-     - r12 (``runs/signoff.csv``)
+     - r13 (``make mbist-netlist``)
+   * - MBIST in the sign-off benches
+     - 2,807 ``core_clk`` cycles at the top (``bench_mbist_cycles``); the
+       partition's bench runs it twice back to back, each done 2,050 edges
+       after its start
+     - r13 (``runs/signoff.csv``)
    * - stuck write-mask bit
      - fail bits 0x00 with the good model and 0xff with the stuck model
-     - r12 (``make mbist-mask``)
+     - r13 (``make mbist-mask``)
    * - four-state reset check
-     - 1,160 checks passed, 0 failed
-     - r12 (``make reset-xcheck``)
+     - 1,389 checks passed, 0 failed
+     - r13 (``make reset-xcheck``)
    * - SLVT share of the final netlists
-     - 0.1% (partition), 3.4% (top)
-     - r12 (``make vt-share``)
+     - 0.0% (partition, 5 cells), 3.8% (top)
+     - r13 (``make vt-share``)
    * - slack in the shift, capture and MBIST modes
      - passed at SS and FF in all four modes at both levels (84 items at
        the top)
-     - r12 (sign-off slack)
+     - r13 (sign-off slack)
    * - flat timing across both levels, all modes
-     - setup +5.4 ps (SS), hold +9.9 ps (FF)
-     - r12 (``make flat-timing``)
+     - setup +19.0 ps (SS), hold +10.4 ps (FF)
+     - r13 (``make flat-timing``)
    * - mutants caught, partition
      - 28 of 30 over all modules, 20 of 20 in control logic, with the
-       extra benches; 21 of 30 by the release bench alone
-     - r12 (sign-off mutants, release run)
+       extra bench; 26 of 30 and 20 of 20 by the release bench alone
+     - r13 (sign-off mutants, release run)
    * - mutants caught, top
-     - 29 of 30 and 20 of 20
-     - r12 (sign-off mutants)
+     - 29 of 30 and 20 of 20; 27 of 30 by the release bench alone
+     - r13 (sign-off mutants)
    * - bench coverage, both levels
      - 100% of lines and 100% of branches
      - sign-off coverage, as given in *Blackcap-MDC*, section Status

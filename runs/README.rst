@@ -211,3 +211,23 @@ core (macros and taps aside).
      - 0
      - 39,203
      - 5,618.3
+   * - `r13 <r13_release_1_1.rst>`_
+     - partition
+     - fresh clone of 2b70ef0, SIGNOFF PASS
+     - sign-off +45.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 19,862
+     - 2,699.3
+   * - `r13 <r13_release_1_1.rst>`_
+     - top
+     - fresh clone of 2b70ef0, SIGNOFF PASS
+     - sign-off +28.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 39,717
+     - 5,643.9
