@@ -452,6 +452,50 @@ data, and the low bits of the second hold the address, mask, thread, slot and
 last flag. A beat goes straight to the port when the staging is empty and a
 write credit is in hand, and into the staging otherwise.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM port is clocked through a ``clock_gate`` (``ICGx1_ASAP7_75t_R``) in
+its wrapper, because the macros' views charge clock energy on every edge
+whatever the enable. The gate's enable is the port's access in that cycle,
+taken after the BIST select: the write enable of a write port, the read
+enable of a read port and the chip enable of a single-port macro. The macro's
+own enable pin takes the same signal. The test enable is ``scan_en``, as for
+the crossbars' gates. The gates are ``u_wr_gate`` and ``u_rd_gate`` in
+``sram_2p_128x64`` and ``u_gate`` in the single-port wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - SRAM clock gates
+   * - reset
+     - closed once the reset of the logic that drives the enable has taken
+       effect. The tracker's read gate follows the network response valid,
+       which only ``noc_rst_n`` clears, and the fabric-side gates follow
+       ``fab_rst_n``.
+   * - functional
+     - open in each cycle that writes or reads that port
+   * - MBIST
+     - open in each cycle of the engine's own accesses. A partition's engine
+       writes or reads all eight SRAMs in one cycle, so only the write gates
+       or only the read gates open.
+   * - scan shift
+     - open, forced by ``scan_en``. The macros' enables then carry chain data,
+       and their contents are lost, as without the gates.
+   * - scan capture
+     - open where the captured state asserts an access enable
+
+The gate's latch takes the enable while the clock is low, and the edge that
+follows clocks the macro. An access therefore needs no extra edge, and a
+response beat still reaches its SRAM at the eighth edge: the SRAM input
+register takes the write enable at edge 7, and the gate passes edge 8. The
+clock schedule hangs each gate's clock pin where the macro's clock pin hung
+before, and the macro's clock pin is the gate's only load. The macro is
+therefore clocked one gate delay later than before, still ahead of the
+registers that launch into it. The enable's setup at the gate is timed at SS
+and its hold at FF in every mode, against the gate's early clock.
+
 Floorplan
 ---------
 

@@ -237,12 +237,14 @@ set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts(root_buffer) BUFx12_ASAP7_75t_R
 set cts(hang_buffer) BUFx4_ASAP7_75t_R
+set cts(gates) {u_txn_tracker.u_entries.u_*_gate.u_icg u_thread_seq.u_queue.u_gate.u_icg u_store_stage.u_*.u_gate.u_icg}
+set cts(gate_cell) ICGx4_ASAP7_75t_R
 set cts(hang) {
-    {u_txn_tracker.u_entries.u_macro/wclk 1}
-    {u_txn_tracker.u_entries.u_macro/rclk 1}
-    {u_thread_seq.u_queue.u_macro/clk 1}
-    {u_store_stage.u_data.u_macro/clk 1}
-    {u_store_stage.u_header.u_macro/clk 1}
+    {u_txn_tracker.u_entries.u_wr_gate.u_icg/CLK 1}
+    {u_txn_tracker.u_entries.u_rd_gate.u_icg/CLK 1}
+    {u_thread_seq.u_queue.u_gate.u_icg/CLK 1}
+    {u_store_stage.u_data.u_gate.u_icg/CLK 1}
+    {u_store_stage.u_header.u_gate.u_icg/CLK 1}
 }
 set cts(muxes) {}
 # Bound the skew of every tree. Left free, the builder spread the top's

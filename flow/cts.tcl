@@ -8,6 +8,21 @@ set block [ord::get_db_block]
 # Estimate clock wires on the layer that the trees take
 set_wire_rc -clock -layer $cts(wire_layer)
 
+# Size each SRAM clock gate for the macro's clock pin, its only load, and
+# move it beside that pin. An ICGx1 took 190 ps to drive the pin.
+foreach pattern $cts(gates) {
+    foreach gate [$block getInsts] {
+        if {![string match $pattern [$gate getName]]} continue
+        $gate swapMaster [[ord::get_db] findMaster $cts(gate_cell)]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lassign [$iterm getAvgXY] found x y }
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+}
+puts "result cts: SRAM clock gates sized to $cts(gate_cell) and moved beside their pins"
+
 # Move each clock mux to the middle of the pins it drives, with a buffer
 foreach name $cts(muxes) {
     set mux [$block findInst $name]

@@ -122,12 +122,12 @@ set timing(corners) {SS FF}
 set timing(hold_margin) 10.0
 set timing(setup_margin) 0.0
 
-# Clock trees. Clock wires are estimated on M5, where the tree runs. The SRAM
-# clock pins and the clock mux inputs stay off the tree builder, which would
-# put the macros on a tree of their own, and are hung on the trees
-# afterwards, each through a buffer of its own. The SRAM pins hang on the
-# root's output through a buffer beside the pin, so that the SRAMs are
-# clocked before the registers that launch into them. An SRAM input needs
+# Clock trees. Clock wires are estimated on M5, where the tree runs. The
+# gates in front of the SRAM clock pins and the clock mux inputs stay off the
+# tree builder, which would put the macros on a tree of their own, and are
+# hung on the trees afterwards, each through a buffer of its own. The core_clk
+# gates hang on the root's output through a buffer beside the gate, so that
+# the SRAMs are clocked before the registers that launch into them. An SRAM input needs
 # 50 ps of hold, and hung a level above the leaf nets the SRAMs were clocked
 # up to 44 ps after those registers, which took 3,015 hold buffers. The mux
 # inputs hang on the clock ports, through a buffer beside the port.
@@ -135,15 +135,17 @@ set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts(root_buffer) BUFx12_ASAP7_75t_R
 set cts(hang) {
-    {g_sram*.u_load.u_macro/wclk 9 pin}
-    {g_sram*.u_store.u_macro/rclk 9 pin}
+    {g_sram*.u_load.u_wr_gate.u_icg/CLK 9 pin}
+    {g_sram*.u_store.u_rd_gate.u_icg/CLK 9 pin}
     {u_load_rd_clk_mux.u_mux/A2 port}
     {u_load_rd_clk_mux.u_mux/B2 port}
     {u_store_wr_clk_mux.u_mux/A2 port}
     {u_store_wr_clk_mux.u_mux/B2 port}
 }
 set cts(hang_buffer) BUFx8_ASAP7_75t_R
-# Each clock mux drives four SRAM clock pins across the core: it moves to
+set cts(gates) {g_sram*.u_*.u_*_gate.u_icg}
+set cts(gate_cell) ICGx4_ASAP7_75t_R
+# Each clock mux drives four SRAM clock gates across the core: it moves to
 # the middle of its pins and gets a buffer there
 set cts(muxes) {u_load_rd_clk_mux.u_mux u_store_wr_clk_mux.u_mux}
 set cts(mux_buffer) BUFx12_ASAP7_75t_R
@@ -153,7 +155,10 @@ set cts(mux_cell) AO22x2_ASAP7_75t_R
 set route(adjustment) 0.25
 set route(layers) M2-M6
 set route(least_slack) -20.0
-set route(slew_margin) 10
+# Repair slews on the global routes 20% under the limit. The scan_en tree
+# reaches all 16 SRAM clock gates, and at 10% its routed slews came out up
+# to 346 ps against 320.
+set route(slew_margin) 20
 set route(diode_cell) {}
 set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
 set route(extraction_rules) rcx_patterns.rules

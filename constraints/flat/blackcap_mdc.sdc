@@ -13,11 +13,12 @@ foreach partition {u_quad0 u_quad1 u_quad2 u_quad3} {
         set_case_analysis [expr {!$mbist_flag}] [get_pins $partition/$register*/QN]
     }
 
-    # Stop the clock that the fabric-side SRAM clock muxes leave out. The
-    # timer passes both clocks through each mux gate whatever its select.
-    set sram_clocks [get_pins [list $partition/g_sram*.u_load.u_macro/rclk $partition/g_sram*.u_store.u_macro/wclk]]
+    # Stop the clock that the fabric-side SRAM clock muxes leave out, at the
+    # SRAM clock gates. The timer passes both clocks through each mux gate
+    # whatever its select.
+    set sram_gates [get_pins [list $partition/g_sram*.u_load.u_rd_gate.u_icg/CLK $partition/g_sram*.u_store.u_wr_gate.u_icg/CLK]]
     set left_out [expr {$mbist_flag ? "fab_clk" : "core_clk"}]
-    set_sense -type clock -stop_propagation -clocks [get_clocks $left_out] $sram_clocks
+    set_sense -type clock -stop_propagation -clocks [get_clocks $left_out] $sram_gates
 
     # Bound the resets and the MBIST flag through the partition's pins by the
     # sum of the two levels' bounds. The top holds its part to one period up

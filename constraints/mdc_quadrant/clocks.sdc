@@ -44,10 +44,10 @@ proc hold_mbist_flags {flag} {
             set_case_analysis [expr {!$flag}] [get_pins $register*/QN]
         }
     }
-    set sram_clocks [get_pins {g_sram*.u_load.u_macro/rclk g_sram*.u_store.u_macro/wclk}]
+    set sram_gates [get_pins {g_sram*.u_load.u_rd_gate.u_icg/CLK g_sram*.u_store.u_wr_gate.u_icg/CLK}]
     set left_out [expr {$flag ? "fab_clk" : "core_clk"}]
-    # Stop the clock that the SRAM clock muxes leave out. Synthesis builds
-    # each mux as a hazard-free gate, through which the timer passes both
-    # clocks whatever the select.
-    set_sense -type clock -stop_propagation -clocks [get_clocks $left_out] $sram_clocks
+    # Stop the clock that the SRAM clock muxes leave out, at the SRAM clock
+    # gates. Synthesis builds each mux as a hazard-free gate, through which
+    # the timer passes both clocks whatever the select.
+    set_sense -type clock -stop_propagation -clocks [get_clocks $left_out] $sram_gates
 }

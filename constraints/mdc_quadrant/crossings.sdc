@@ -15,6 +15,10 @@ set_false_path -hold -from [get_ports {core_rst_n bist_rst_n bist_mode fab_rst_n
 # each gate into the comparators or the read mux, where the timer no longer
 # sees the held input.
 set_dont_touch [get_nets {load_bist_data* u_fab_rd_port.gated*}]
+# Keep the BIST and functional terms of each SRAM port enable apart for the
+# same reason. The enable drives the port's clock gate, which the clock mux
+# clocks by fab_clk or core_clk.
+set_dont_touch [get_nets {g_sram*.u_*.*_bist_term g_sram*.u_*.*_func_term}]
 
 # Bound the scan path through each lockup latch by a core_clk period outside
 # shift. The latches pass a chain from core_clk to fab_clk and back, and with

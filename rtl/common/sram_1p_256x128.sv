@@ -6,6 +6,7 @@ module sram_1p_256x128 (
   input  logic [7:0]   addr,
   input  logic [127:0] wr_data,
   output logic [127:0] rd_data,
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist_enable,
   input  logic         bist_write,
@@ -13,9 +14,24 @@ module sram_1p_256x128 (
   input  logic [127:0] bist_wr_data
 );
 
+  logic access;
+  logic gated_clk;
+
+  // Select the BIST port
+  assign access = bist_sel ? bist_enable : enable;
+
+  // Clock the macro only in a cycle that accesses it. The macro's view
+  // charges clock energy on every edge, whatever the enable.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
-    .ce_in   (bist_sel ? bist_enable : enable),
+    .clk     (gated_clk),
+    .ce_in   (access),
     .we_in   (bist_sel ? bist_write : write),
     .addr_in (bist_sel ? bist_addr : addr),
     .wd_in   (bist_sel ? bist_wr_data : wr_data),

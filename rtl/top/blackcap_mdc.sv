@@ -231,6 +231,7 @@ module blackcap_mdc
   txn_tracker u_txn_tracker (
     .clk              (core_clk),
     .rst_n            (core_func_rst_n),
+    .scan_en          (scan_en),
     .tags_in_flight   (tags_in_flight),
     .tag_valid        (tag_valid),
     .tag              (tag),
@@ -316,6 +317,7 @@ module blackcap_mdc
   thread_seq u_thread_seq (
     .clk              (core_clk),
     .rst_n            (core_func_rst_n),
+    .scan_en          (scan_en),
     .push_valid       (push_valid),
     .push_ready       (push_ready),
     .push_desc        (push_desc),
@@ -485,6 +487,7 @@ module blackcap_mdc
   store_stage u_store_stage (
     .clk            (core_clk),
     .rst_n          (core_func_rst_n),
+    .scan_en        (scan_en),
     .st_out_valid   (st_out_valid),
     .st_out_data    (st_out_data),
     .st_out_mask    (st_out_mask),

@@ -25,6 +25,7 @@ module store_stage #(
   output logic         beat_sent,
   output logic         stage_hold,
 
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist0_enable,
   input  logic         bist0_write,
@@ -85,6 +86,7 @@ module store_stage #(
     .addr         (ram_addr),
     .wr_data      (in_beat.data),
     .rd_data      (ram_data),
+    .scan_en      (scan_en),
     .bist_sel     (bist_sel),
     .bist_enable  (bist0_enable),
     .bist_write   (bist0_write),
@@ -99,6 +101,7 @@ module store_stage #(
     .addr         (ram_addr),
     .wr_data      ({{(256 - HEADER_BITS){1'b0}}, in_beat[$bits(beat_t)-1:256]}),
     .rd_data      (ram_header),
+    .scan_en      (scan_en),
     .bist_sel     (bist_sel),
     .bist_enable  (bist1_enable),
     .bist_write   (bist1_write),

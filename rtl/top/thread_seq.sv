@@ -32,6 +32,7 @@ module thread_seq
   input  logic [3:0]   st_done_thread,
   input  logic         st_done_slot,
 
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist_enable,
   input  logic         bist_write,
@@ -266,6 +267,7 @@ module thread_seq
     .addr         (queue_addr),
     .wr_data      ({{(128 - $bits(queue_word_t)){1'b0}}, hold_word}),
     .rd_data      (queue_rd_data),
+    .scan_en      (scan_en),
     .bist_sel     (bist_sel),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),

@@ -29,6 +29,7 @@ module txn_tracker
   output logic [3:0]   ld_done_thread,
   output logic         ld_done_slot,
 
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist_wr_en,
   input  logic [6:0]   bist_wr_addr,
@@ -54,6 +55,7 @@ module txn_tracker
     .rd_en        (lookup_en),
     .rd_addr      (lookup_tag),
     .rd_data      (read_word),
+    .scan_en      (scan_en),
     .bist_sel     (bist_sel),
     .bist_wr_en   (bist_wr_en),
     .bist_wr_addr (bist_wr_addr),
