@@ -10,6 +10,7 @@ NETLIST_STAGE ?= final
 MBIST_STAGE ?= final
 
 .PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
+.PHONY: sram-gates sram-gates-cases sram-gate-clocks
 
 # Four-state reset check of the RTL
 reset-xcheck:
@@ -35,4 +36,46 @@ mbist-mask:
 vt-share:
 	python3 tests/vt_share/run.py $(BUILD)/quad/$(NETLIST_STAGE).v $(BUILD)/top/$(NETLIST_STAGE).v
 
-tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top
+# Clock gate of every SRAM clock pin in each level's netlist. The Liberty
+# files give the pin directions of the macros and of the top's partitions.
+sram-gates.netlists = $(BUILD)/quad/$(NETLIST_STAGE).v $(BUILD)/top/$(NETLIST_STAGE).v
+sram-gates.options = $(foreach lib,$(call macro-libs,top) $(top.block_libs),--liberty $(lib))
+sram-gates:
+	python3 tests/sram_gates/run.py $(sram-gates.options) $(sram-gates.netlists)
+
+# Clocks at the SRAM gates of the partition netlist in each mode, one timer
+# session for each mode and a last one that joins their tables. Every mode
+# runs even when one fails.
+SRAM_GATE_CLOCKS := $(TESTS_OUT)/sram_gate_clocks
+gate-clocks-env = GATE_CLOCKS_NETLIST=$(BUILD)/quad/$(NETLIST_STAGE).v GATE_CLOCKS_DESIGN=$(quad.design) \
+    GATE_CLOCKS_LIBS="$(SS_CELL_LIBS) $(call macro-libs,quad)" GATE_CLOCKS_LEFS="$(CELL_LEFS) $(call macro-lefs,quad)" \
+    GATE_CLOCKS_OUT=$(1) GATE_CLOCKS_SDC_DIR=$(2) GATE_CLOCKS_MODES="$(3)"
+define gate-clocks
+{ rm -rf $(1)/*.csv $(1)/*.log; mkdir -p $(1); status=0; \
+for mode in $(3); do \
+    echo "sram-gate-clocks $$mode: log in $(1)/$$mode.log"; \
+    $(gate-clocks-env) GATE_CLOCKS_MODE=$$mode openroad -threads $(THREADS) -no_splash -exit \
+        tests/sram_gates/gate_clocks.tcl > $(1)/$$mode.log 2>&1 || status=1; \
+    grep -E "^(FAIL|result)" $(1)/$$mode.log || true; \
+done; \
+$(gate-clocks-env) GATE_CLOCKS_MODE= openroad -threads 1 -no_splash -exit tests/sram_gates/gate_clocks.tcl \
+    || status=1; \
+test $$status = 0; }
+endef
+sram-gate-clocks:
+	$(call gate-clocks,$(SRAM_GATE_CLOCKS),constraints/$(quad.design),func capture mbist shift)
+
+# Both checks on bad inputs, each of which they must fail: edited copies of
+# the netlists, and constraints that let both clocks reach the fabric-side
+# SRAM gates
+sram-gates-cases:
+	python3 tests/sram_gates/run.py $(sram-gates.options) $(sram-gates.netlists) \
+	    $(foreach case,$(sort $(wildcard tests/cases/sram_gates_*.edit)),--bad-input $(case))
+	rm -rf $(SRAM_GATE_CLOCKS)/case && mkdir -p $(SRAM_GATE_CLOCKS)/case/sdc
+	cp constraints/$(quad.design)/*.sdc $(SRAM_GATE_CLOCKS)/case/sdc/
+	patch -s -p3 -d $(SRAM_GATE_CLOCKS)/case/sdc < tests/cases/sram_gate_clocks_both_clocks.patch
+	if $(call gate-clocks,$(SRAM_GATE_CLOCKS)/case,$(SRAM_GATE_CLOCKS)/case/sdc,func); then \
+	    echo "FAIL  sram-gate-clocks passed the patched constraints"; exit 1; \
+	else echo "pass  sram-gate-clocks failed on the patched constraints, as it must"; fi
+
+tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates
