@@ -426,7 +426,8 @@ four partitions.
      - ``flow/handoff_views.tcl``, one session for each corner
    * - constraints as timed
      - ``constraints/DESIGN/MODE.sdc`` with ``clocks.sdc``, ``ports.sdc``,
-       ``crossings.sdc``, and ``constraints/flat/blackcap_mdc.sdc``
+       ``crossings.sdc``, ``constraints/flat/blackcap_mdc.sdc`` and
+       ``constraints/mean_arrival.tcl``
      - copies of ``constraints/``, listed in ``constraints/timing_use.csv``
    * - constraints written by the timer
      - ``DESIGN/sdc/DESIGN_MODE.sdc`` for ``func``, ``shift``, ``capture``
@@ -460,7 +461,8 @@ copied. A second run copies only what changed and remakes only the views
 that depend on it, so you can run it again after a level is rebuilt. The
 target fails when a check fails: a Liberty file that ``sta`` cannot read, a
 fast view whose clock to output is not below the typical and the slow one,
-an SDC with a name that the final netlist lacks, a pin
+an SDC with a name that the final netlist lacks or that reads a file
+outside the folder and the kit, a pin
 order that differs from the one written from the final DEF, a chain element
 missing from the netlist, or an MBIST run that is not done or has a failing
 macro. ``MANIFEST.csv`` lists every file with its sha256, the rule or
@@ -480,10 +482,28 @@ run on unchanged databases took 9.5 s, which is spent hashing the copies.
 The SDC files in ``constraints/`` are the ones that the routed timing read.
 Each level's mode files timed that level, and the top's timed it with the
 partition as a Liberty block. Flat timing read the top's mode file and then
-``flat/blackcap_mdc.sdc``. Both ``ports.sdc`` files source
-``/opt/signoff/sdc.tcl`` to place the port budgets at the mean clock arrival,
-so you need that file to read them. The written files in ``DESIGN/sdc/`` hold
-the same constraints resolved on ``final.v`` at SS with ``final_SS.spef``
-and need nothing else. They leave out ``set_dont_touch``, which sets no
-timing, and give the ``core_clk`` period as 937.0001 ps.
+``flat/blackcap_mdc.sdc``. There both ``ports.sdc`` files source the
+sign-off command's ``/opt/signoff/sdc.tcl`` to place the port budgets at the
+mean clock arrival. The hand-off copies source ``constraints/mean_arrival.tcl``
+instead, the project's own procedure, so every file in the folder reads with
+the folder and the kit alone. It measures the mean arrival at the registers
+in the session that reads the file and gives the register nearest it as the
+reference pin of the port delays. Read each corner in a session of its own,
+with ``clock_tree_built`` set to 1 and that corner's Liberty files and
+``final_CORNER.spef`` read before the constraints. The budgets then count
+from the mean arrival at that corner, as sign-off timed each corner. The
+written files in ``DESIGN/sdc/`` hold the same constraints resolved on
+``final.v`` at SS with ``final_SS.spef`` and need nothing else. Their
+reference registers are the ones chosen at SS, so at TT and FF a budget
+counts from a register that lies a little off that corner's mean. They leave
+out ``set_dont_touch``, which sets no timing, and give the ``core_clk``
+period as 937.0001 ps.
+
+The constraint sessions of ``make handoff`` read each file from inside the
+folder and note every file that it sources or opens, and
+``checks/sdc.txt`` fails a session that reads outside the folder and the
+kit. ``make handoff-sdc-case`` reads the bad input
+``tests/cases/handoff_outside_source.sdc``, which sources
+``/opt/signoff/sdc.tcl``, in the same way and fails on it
+(``tests/README.rst``).
 

@@ -41,7 +41,18 @@ $(HANDOFF)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 	$(call handoff-record,make handoff: copy of $<,$@)
-handoff.sdc_copies := $(addprefix $(HANDOFF)/,$(handoff.sdc))
+# The copies of ports.sdc take the mean clock arrival from the project's own
+# procedure, copied beside them, in place of the sign-off command's sdc.tcl,
+# which a user of the hand-off does not have
+$(HANDOFF)/constraints/mean_arrival.tcl: constraints/mean_arrival.tcl
+	mkdir -p $(@D)
+	cp $< $@
+	$(call handoff-record,make handoff: copy of $<,$@)
+$(HANDOFF)/constraints/%/ports.sdc: constraints/%/ports.sdc $(HANDOFF)/constraints/mean_arrival.tcl
+	mkdir -p $(@D)
+	sed 's|^source /opt/signoff/sdc.tcl$$|source [file dirname [info script]]/../mean_arrival.tcl|' $< > $@
+	$(call handoff-record,make handoff: copy of $< with ../mean_arrival.tcl for /opt/signoff/sdc.tcl,$@)
+handoff.sdc_copies := $(addprefix $(HANDOFF)/,$(handoff.sdc)) $(HANDOFF)/constraints/mean_arrival.tcl
 
 $(HANDOFF)/constraints/timing_use.csv: make/handoff.mk
 	mkdir -p $(@D)
@@ -50,7 +61,8 @@ $(HANDOFF)/constraints/timing_use.csv: make/handoff.mk
 	    'mdc_quadrant/MODE.sdc,"mdc_quadrant layout stages and its routed timing at SS, TT and FF; func also its Liberty views, without driving cells"' \
 	    'blackcap_mdc/MODE.sdc,"blackcap_mdc layout stages and routed timing with mdc_quadrant as a Liberty block; also flat timing, read first"' \
 	    'flat/blackcap_mdc.sdc,"flat timing of blackcap_mdc with the partition netlists, read after the mode file"' \
-	    'DESIGN/clocks.sdc ports.sdc crossings.sdc,"sourced by each mode file; ports.sdc sources /opt/signoff/sdc.tcl for the port budgets"' \
+	    'DESIGN/clocks.sdc ports.sdc crossings.sdc,"sourced by each mode file; ports.sdc sources ../mean_arrival.tcl for the port budgets"' \
+	    'mean_arrival.tcl,"sourced by the copies of ports.sdc; the flow and sign-off source /opt/signoff/sdc.tcl there instead"' \
 	    'DESIGN/sdc/DESIGN_MODE.sdc,"written by write_sdc after the mode file was read on final.v with final_SS.spef at SS"' \
 	    > $@
 	$(call handoff-record,make handoff: timing_use.csv rule in make/handoff.mk,$@)
@@ -91,7 +103,7 @@ define run-handoff-sdc
 mkdir -p $(handoff.work) $(if $(6),$(dir $(6)))
 HANDOFF_LEFS="$(handoff.$(1).lefs)" HANDOFF_LIBS="$(handoff.$(1).libs)" HANDOFF_DESIGN=$(2) \
 HANDOFF_NETLISTS="$(3)" HANDOFF_SPEF="$(4)" HANDOFF_SDCS="$(5)" HANDOFF_WRITE="$(6)" \
-HANDOFF_HIER=$(if $(filter flat,$(1)),1,0) \
+HANDOFF_HIER=$(if $(filter flat,$(1)),1,0) HANDOFF_DIR=$(HANDOFF) \
 openroad -no_splash -exit flow/handoff_sdc.tcl > $(7) 2>&1
 endef
 
@@ -126,9 +138,25 @@ handoff.sdc_logs := $(foreach level,$(handoff.levels),$(foreach mode,$(handoff.m
 handoff.sdc_checked := $(foreach level,$(handoff.levels),$(foreach mode,$(handoff.modes),\
     $(handoff.work)/sdc_$(handoff.$(level).design)_$(mode)_written.log)) \
     $(foreach mode,$(handoff.modes),$(handoff.work)/sdc_flat_$(mode).log)
+# The constraints may read only the hand-off folder and the kit
+handoff.sdc_inside := --inside $(HANDOFF) --inside $(ASAP7)
 $(HANDOFF)/checks/sdc.txt: $(handoff.sdc_written) $(handoff.sdc_checked) scripts/handoff_sdc_check.py
-	python3 scripts/handoff_sdc_check.py --out $@ $(handoff.sdc_logs) || [ $$? -eq 1 ]
+	python3 scripts/handoff_sdc_check.py --out $@ $(handoff.sdc_inside) $(handoff.sdc_logs) || [ $$? -eq 1 ]
 	$(call handoff-record,make handoff: scripts/handoff_sdc_check.py,$@)
+
+# A bad input of tests/cases, read as a hand-off file by the partition's
+# session and judged by the same check, which must reject it:
+# make handoff-sdc-case HANDOFF_CASE=handoff_outside_source fails
+HANDOFF_CASE ?= handoff_outside_source
+.PHONY: handoff-sdc-case
+handoff-sdc-case: $(handoff.work)/quad.snapshot flow/handoff_sdc.tcl scripts/handoff_sdc_check.py \
+    $(filter $(HANDOFF)/constraints/mdc_quadrant/%,$(handoff.sdc_copies))
+	mkdir -p $(handoff.work)/cases
+	cp tests/cases/$(HANDOFF_CASE).sdc $(handoff.work)/cases/
+	$(call run-handoff-sdc,quad,mdc_quadrant,$(handoff.quad)/final.v,$(handoff.quad)/final_SS.spef,\
+	    $(handoff.work)/cases/$(HANDOFF_CASE).sdc,,$(handoff.work)/cases/$(HANDOFF_CASE).log) || true
+	python3 scripts/handoff_sdc_check.py --out $(handoff.work)/cases/$(HANDOFF_CASE).txt $(handoff.sdc_inside) \
+	    $(HANDOFF_CASE)=$(handoff.work)/cases/$(HANDOFF_CASE).log
 
 # Pin orders and scan chains, checked against the copies
 $(HANDOFF)/pins/%.pins: flow/pins/%.pins
