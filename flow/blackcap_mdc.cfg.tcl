@@ -138,8 +138,15 @@ set power(pins) {M9}
 set bump_strap_x {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_left, 6.25)}
 set bump_strap_y {fmod(($die_width - ($ir(bumps) - 1) * $ir(bump_pitch)) / 2 + 1.5625 - $core_bottom, 6.25)}
 set m7_offset {fmod($block_middle_x - 0.672 - $core_left + 54.0, 5.4)}
+# The M5 pairs stand 1.0 um inside the tracker SRAM's pin edge, and 0.8 and
+# 1.1 um clear of the other spine SRAMs' pin edges. A pair counted from the
+# core's edge moved with the partitions' width, and when it lay 0.06 um
+# inside the tracker's pin edge the vias beside its signal pins were taken
+# out and its VSS drop rose from 14.3 to 18.8 mV.
+set power(anchor) u_txn_tracker.u_entries.u_macro
+set m5_offset {fmod($anchor_left + 1.0 - $core_left, 5.4)}
 set power(straps) [list \
-    {M5 0.12 0.072 5.4 0.3} \
+    [list M5 0.12 0.072 5.4 $m5_offset] \
     {M6 0.288 0.096 5.4 0.513} \
     [list M7 0.544 0.256 5.4 $m7_offset] \
     [list M8 2.0 1.125 6.25 $bump_strap_y] \

@@ -16,8 +16,15 @@ repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap
 repair_hold $timing(hold_margin)
 
 # Repair slews last, with a margin for extraction, also on the nets of ports
-# under case analysis
+# under case analysis. The test ports are freed in the functional mode
+# first: held, their buffer trees carry no slews, but the tester switches
+# them and sign-off judges those slews.
+set_mode func
+foreach port $place(case_ports) {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -case_ports -slew_margin $route(slew_margin)
+read_constraints_again $timing(modes)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/global_route.congestion

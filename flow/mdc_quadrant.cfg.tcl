@@ -155,10 +155,7 @@ set cts(mux_cell) AO22x2_ASAP7_75t_R
 set route(adjustment) 0.25
 set route(layers) M2-M6
 set route(least_slack) -20.0
-# Repair slews on the global routes 20% under the limit. The scan_en tree
-# reaches all 16 SRAM clock gates, and at 10% its routed slews came out up
-# to 346 ps against 320.
-set route(slew_margin) 20
+set route(slew_margin) 10
 set route(diode_cell) {}
 set route(fill_cells) {DECAPx* FILLER_* FILLERxp5_*}
 set route(extraction_rules) rcx_patterns.rules

@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
     set block_middle_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     break
 }
+# Measure the left edge of the macro that the settings anchor the spine
+# straps to, which a strap's offset may name too
+if {[info exists power(anchor)]} {
+    set anchor_left [microns [[[$block findInst $power(anchor)] getBBox] xMin]]
+}
+
 foreach strap $power(straps) {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr $offset]
