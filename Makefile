@@ -10,6 +10,7 @@ BUILD := build
 include tools/flow.mk
 include make/checks.mk
 include make/tests.mk
+include make/power.mk
 
 quad.design := mdc_quadrant
 top.design := blackcap_mdc

@@ -304,20 +304,63 @@ partition sees at most 1.87% and 2.14%. In MBIST mode the same sums are
 Test modes
 ----------
 
-The power and drop of MBIST and scan shift are measurements, not sign-off
-verdicts. Each level has one configuration for each mode
-(``mdc_quadrant_mbist_power``, ``mdc_quadrant_shift_power``,
-``blackcap_mdc_mbist_power`` and ``blackcap_mdc_shift_power``). Each shares
-the sign-off settings and limits of its level and differs only in its
-``[power]`` table, which names the mode, the run and its window. Run them
-with ``--only power,ir``, each with its own output folder, the partition's
-first. A top run that named the partition only by the report of such a run
-counted each partition at 0 mW, so the top's configuration of each mode states
-the partition's power as the ``power_mw`` of the partition's run in that
-mode (``macro_mw.mdc_quadrant``, 64.692 mW for MBIST and 21.274 mW for shift
-in run r13). When the partition changes, carry its new figures into the
-top's configurations before you run them, and check that the top's
-``macro_power_mw`` includes four times that figure.
+The power and drop of MBIST, scan shift and scan capture are measurements,
+not sign-off verdicts. Each level has one configuration for each mode, named
+``LEVEL_MODE_power`` (for example ``mdc_quadrant_mbist_power`` or
+``blackcap_mdc_capture_power``). Each shares the sign-off settings and
+limits of its level and differs only in its ``[power]`` table, which names
+the mode, the run and its window.
+
+Run all of them with ``make test-power``. It measures the partition in each
+mode with ``--only power,ir``, then writes the partition's power of each mode
+for the top, and then measures the top in each mode. Each run has its own
+output folder. With ``-j 4`` each partition run took 6 to 11 minutes and
+each top run 11 to 14 minutes. A run whose drop breaks its limit stops the
+target, and ``make -k test-power`` carries on with the other modes.
+``SIGNOFF_JOBS`` sets the ``-j`` of each run (4 by default).
+
+.. list-table:: Files written by ``make test-power`` (``MODE`` is ``mbist``, ``shift`` or ``capture``)
+   :header-rows: 1
+
+   * - file
+     - written by
+     - contents
+   * - ``build/testpower/mdc_quadrant_MODE_power/report.json``
+     - the partition's run
+     - power and drop of the partition in that mode
+   * - ``build/testpower/blackcap_mdc_MODE_partition.toml``
+     - ``scripts/partition_power.py``
+     - ``macro_mw.mdc_quadrant`` under ``[power]``, the ``power_mw`` of the
+       report above, with that report's path and sha256, the commit and
+       whether the working tree differed from it
+   * - ``build/testpower/blackcap_mdc_MODE_power/report.json``
+     - the top's run
+     - power and drop of the top in that mode
+
+The top's configuration of each mode includes the generated file of its
+mode. A top run that named the partition only by the report of a
+``--only power,ir`` run counted each partition at 0 mW, so the partition's
+power is stated as ``macro_mw``, and no figure is typed in by hand. Without
+the generated file the top's run stops with ``SIGNOFF ERROR``. After a run,
+check that the top's ``macro_power_mw`` includes four times the partition's
+figure.
+
+The script removes the last generated file and exits with 1, writing
+nothing, when the report is missing or cannot be read, is of another design,
+has a power check that did not pass, is from another mode, has no
+``power_mw``, or lists an input whose content has changed since the run.
+The inputs are the partition's DEF and netlist, its RTL, constraints and
+testbench, so the last rule keeps a figure from an older build out of the
+top's run. To see the script refuse a report, give it
+the report of a shift run as MBIST:
+
+.. code-block:: sh
+
+   python3 scripts/partition_power.py --report tests/cases/partition_power_shift_report.json \
+       --design mdc_quadrant --mode mbist --out build/testpower/bad_input.toml
+
+It must print ``the power check is from mode shift, not mbist`` and exit
+with 1.
 
 In MBIST mode the fabric-side ports of the 32 partition SRAMs run on
 ``core_clk``, and the functional logic is held in reset. The window runs
@@ -333,6 +376,18 @@ and random data on every chain. The window runs from ``shift_from_ns`` to
 +fab_period_ns=10`` shifts 2,400 cycles (225.7 to 24230.7 ns), and the top's
 run ``+test=shift +netlist`` shifts 2,048 cycles and checks that each of
 the top's own 28 chains repeats its ``scan_in``.
+
+The testbenches have no capture test, so no run loads the chains and then
+pulses the clocks at speed with ``scan_en`` low. The capture configurations
+therefore take the full-rate window of each level's ``test=workload`` run
+(``peak_from_ns`` to ``peak_to_ns``) and read it with the capture
+constraints, which hold ``test_mode`` high and ``scan_en`` low with every
+clock at its functional period. ``test_mode`` only takes the resets past
+their synchronizers, and the resets stay released in the window, so the
+activity is one that the logic can have in capture mode. It is not the
+activity of capture cycles after a shift. A capture from random scan data
+can switch more flops than the functional peak does, so the capture figure
+is no upper bound on capture power.
 
 .. list-table:: Test modes against the functional peak, TT, run r13
    :header-rows: 1

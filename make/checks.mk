@@ -79,11 +79,16 @@ clock-report: $(BUILD)/top/final.v $(BUILD)/quad/final.v
 	$(call run-flat,clock_report,func)
 
 # Whole sign-off of both levels, then the project's own checks on the final
-# netlists. Every step runs even when one before it fails, so that one run
-# gives every verdict, and the target fails at the end.
+# netlists. The test-mode power runs beside the top's sign-off, with their
+# output in their own log. Every step runs even when one before it fails, so
+# that one run gives every verdict, and the target fails at the end.
 signoff: final-quad abstract-quad final-top
 	status=0; \
 	$(call signoff-run,mdc_quadrant) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(TESTPOWER); \
+	$(MAKE) -k test-power > $(TESTPOWER)/make.log 2>&1 & power=$$!; \
 	$(call signoff-run,blackcap_mdc) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tests flat-timing clock-report || status=1; \
+	wait $$power || { echo "test-power failed, see $(TESTPOWER)/make.log"; status=1; }; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(TESTPOWER)/make.log || true; \
 	exit $$status

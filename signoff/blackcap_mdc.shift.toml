@@ -2,7 +2,13 @@
 # --only power ir beside the sign-off configuration, whose limits and
 # settings it shares. Each partition counts with its own run in shift mode.
 name = "blackcap_mdc_shift_power"
-include = ["signoff/blackcap_mdc.limits.toml", "signoff/blackcap_mdc.bumps.toml", "signoff/blackcap_mdc.base.toml"]
+
+# The last file holds the partition's power in this mode, which make
+# test-power writes from the partition's report with scripts/partition_power.py.
+# Named only by its report, from a run of power and ir alone, the partition
+# counted at 0 mW.
+include = ["signoff/blackcap_mdc.limits.toml", "signoff/blackcap_mdc.bumps.toml", "signoff/blackcap_mdc.base.toml",
+    "build/testpower/blackcap_mdc_shift_partition.toml"]
 
 [[macro]]
 name = "mdc_quadrant"
@@ -11,11 +17,7 @@ gds = "build/quad/final.gds"
 lib = { slow = "build/quad/views/mdc_quadrant_SS.lib", typical = "build/quad/views/mdc_quadrant_TT.lib", fast = "build/quad/views/mdc_quadrant_FF.lib" }
 report = "build/testpower/mdc_quadrant_shift_power/report.json"
 
-# Each partition counts at the power of its own run in shift mode (run r13).
-# Named only by its report, from a run of power and ir alone, it counted at
-# 0 mW.
 [power]
-macro_mw.mdc_quadrant = 21.274
 mode = "shift"
 workload = "+test=shift +netlist"
 from_ns = "shift_from_ns"
