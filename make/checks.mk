@@ -91,4 +91,5 @@ signoff: final-quad abstract-quad final-top
 	$(MAKE) -k tests flat-timing clock-report || status=1; \
 	wait $$power || { echo "test-power failed, see $(TESTPOWER)/make.log"; status=1; }; \
 	grep -E "^(PASS|FAIL|SIGNOFF)" $(TESTPOWER)/make.log || true; \
+	$(MAKE) power-targets || status=1; \
 	exit $$status

@@ -22,3 +22,9 @@ $(testpower.top): test-power-top-%: test-power-partition-%
 	$(call signoff-run,blackcap_mdc.$*) --only power,ir --out $(TESTPOWER)/blackcap_mdc_$*_power
 
 test-power: $(testpower.quad) $(testpower.partition) $(testpower.top)
+
+# Power and drop of every mode against the release targets, from the sign-off
+# runs and the test-mode runs of this build
+.PHONY: power-targets
+power-targets:
+	python3 scripts/power_targets.py --signoff $(BUILD)/signoff --testpower $(TESTPOWER)
