@@ -230,16 +230,19 @@ set timing(setup_margin) 0.0
 # Leave the network inputs' hold to the routed ECO. Repaired at the clock
 # tree and at global route on estimated wires, they took four to six buffers
 # each and kept 18 to 39 ps over hold at FF once routed, which cost up to
-# 20 ps of setup at SS.
+# 20 ps of setup at SS. Their nets stay untouched through every repair of
+# those stages, setup repair included, whose own hold passes gave 16 of
+# them two or three buffers each in run r13.
 set timing(hold_at_route) {noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag* noc_rsp_data*}
 
 # Clock trees. The partitions' clock pins stay on the tree, which balances
-# them by the insertion delay of their views. The spine SRAMs' clock pins
-# stay off the tree builder, which would put them on a macro tree of their
-# own, and are hung on the register tree afterwards. Each hangs one level
-# above a leaf net, so that its own buffer stands in for the leaf's driver.
-# Hung on the leaf nets, the SRAMs were clocked 60 to 70 ps after the
-# registers.
+# them by the insertion delay of their views. The spine SRAMs' clock gates
+# stay off the tree builder, which would put the SRAMs on a macro tree of
+# their own, and are hung on the register tree afterwards, four levels above
+# a leaf net. Hung one level above, where the SRAM pins hung without gates,
+# the gate's delay put the SRAMs 72 ps after their launching registers at
+# FF, 780 ends missed hold after the tree against 455, and the repair took
+# 2,723 hold buffers against 1,106.
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts(root_buffer) BUFx12_ASAP7_75t_R
@@ -247,11 +250,11 @@ set cts(hang_buffer) BUFx4_ASAP7_75t_R
 set cts(gates) {u_txn_tracker.u_entries.u_*_gate.u_icg u_thread_seq.u_queue.u_gate.u_icg u_store_stage.u_*.u_gate.u_icg}
 set cts(gate_cell) ICGx4_ASAP7_75t_R
 set cts(hang) {
-    {u_txn_tracker.u_entries.u_wr_gate.u_icg/CLK 1}
-    {u_txn_tracker.u_entries.u_rd_gate.u_icg/CLK 1}
-    {u_thread_seq.u_queue.u_gate.u_icg/CLK 1}
-    {u_store_stage.u_data.u_gate.u_icg/CLK 1}
-    {u_store_stage.u_header.u_gate.u_icg/CLK 1}
+    {u_txn_tracker.u_entries.u_wr_gate.u_icg/CLK 4}
+    {u_txn_tracker.u_entries.u_rd_gate.u_icg/CLK 4}
+    {u_thread_seq.u_queue.u_gate.u_icg/CLK 4}
+    {u_store_stage.u_data.u_gate.u_icg/CLK 4}
+    {u_store_stage.u_header.u_gate.u_icg/CLK 4}
 }
 set cts(muxes) {}
 # Bound the skew of every tree. Left free, the builder spread the top's
@@ -269,10 +272,12 @@ set route(slew_margin) 10
 # detailed routes, in stages of their own before finish
 set route(eco) 1
 set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
-# Aim 12 ps over hold at the input ports, timed at FF alone on the
+# Aim 5 ps over hold at the input ports, timed at FF alone on the
 # extracted routes as sign-off times them. A BUFx2 adds 12 to 13 ps there
-# and costs 30 to 40 ps of setup at SS.
-set route(eco_hold_margin) 12.0
+# and costs 25 to 31 ps of setup at SS. At 12 ps the ECO gave most inputs a
+# buffer more than hold needs, and sign-off found the worst input 0.5 ps
+# above the ECO's own figure.
+set route(eco_hold_margin) 5.0
 set route(eco_hold_passes) 8
 # Setup slack that the routed ECO aims for at SS by sizes and thresholds
 set route(eco_setup_margin) 5.0

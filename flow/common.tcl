@@ -80,17 +80,37 @@ proc read_routed_parasitics {} {
     read_spef -name routed $build/$stage.spef
 }
 
-# Repair hold, with the kit's hold cells freed where the settings name them.
-# The nets of the inputs in timing(hold_at_route) stay untouched meanwhile,
-# so that the routed ECO alone repairs their hold.
+# Repair hold, with the kit's hold cells freed where the settings name them,
+# and with the options that a stage's wrapper adds
+if {![info exists ::hold_repair_options]} { set ::hold_repair_options {} }
 proc repair_hold {margin} {
     global cells
     if {[info exists cells(hold_cells)]} { unset_dont_use $cells(hold_cells) }
-    set held [held_input_nets]
-    if {[llength $held]} { set_dont_touch $held }
-    repair_timing -hold -hold_margin $margin
-    if {[llength $held]} { unset_dont_touch $held }
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     if {[info exists cells(hold_cells)]} { set_dont_use $cells(hold_cells) }
+}
+
+# Keep the nets of the inputs in timing(hold_at_route) untouched from the
+# clock tree through global routing, so that the routed ECO alone repairs
+# their hold. Setup repair runs hold passes of its own, so holding the nets
+# around the hold repair alone is not enough.
+proc set_held_inputs_aside {} {
+    global stage stages
+    set ::held_nets {}
+    set first [lsearch $stages cts]
+    set last [lsearch $stages global_route]
+    set here [lsearch $stages $stage]
+    if {$here < $first || $here > $last} return
+    set ::held_nets [held_input_nets]
+    if {[llength $::held_nets]} {
+        set_dont_touch $::held_nets
+        puts "result $stage: [llength $::held_nets] network input nets held for the routed ECO"
+    }
+}
+
+proc release_held_inputs {} {
+    if {[info exists ::held_nets] && [llength $::held_nets]} { unset_dont_touch $::held_nets }
+    set ::held_nets {}
 }
 
 # Nets on the path of each input in timing(hold_at_route) to its register
@@ -134,10 +154,12 @@ proc open_previous {{modes func} {corners {}}} {
     read_db $build/[lindex $stages [expr {[lsearch $stages $stage] - 1}]].odb
     read_constraints $modes $corners
     apply_routing_layers
+    set_held_inputs_aside
 }
 
 proc save_stage {} {
     global build stage
+    release_held_inputs
     write_db $build/$stage.odb.part
     file rename -force $build/$stage.odb.part $build/$stage.odb
 }

@@ -1,4 +1,4 @@
-# Top layout picture with block labels
+# Layout picture with block labels
 
 import argparse
 import re
@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--lefs", required=True, help="LEFs of the blocks and SRAMs to label")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=600)
+    parser.add_argument("--layers", default="20 30 40 50 60", help="GDS layers to draw besides the outlines")
+    parser.add_argument("--label-size", type=float, default=9.0)
     args = parser.parse_args()
 
     # Find the blocks and SRAMs in the DEF
@@ -59,20 +61,23 @@ def main():
     top = layout.top_cell()
     label_layer = layout.layer(db.LayerInfo(1000, 0, "labels"))
     for name, left, bottom, right, top_edge in boxes:
-        short = name.replace(".u_macro", "").replace("u_", "").replace(".", " ")
+        short = name.replace(".u_macro", "").replace("u_", "").replace(".", " ").replace("g_sram", "")
         top.shapes(label_layer).insert(db.DPath([db.DPoint(left, bottom), db.DPoint(right, bottom),
                                                  db.DPoint(right, top_edge), db.DPoint(left, top_edge),
                                                  db.DPoint(left, bottom)], 0.4))
         label = db.DText(short, db.DTrans((left + right) / 2, (bottom + top_edge) / 2))
-        label.size = 9.0
+        label.size = args.label_size
         label.halign = db.HAlign.HAlignCenter
         label.valign = db.VAlign.VAlignCenter
         top.shapes(label_layer).insert(label)
 
-    # Render the signal layers (M2 to M6) and the outlines with the labels on
-    # top. The supply straps on M7 to M9 would hide the rest.
-    shades = {20: 0x304050, 30: 0x305040, 40: 0x404070, 50: 0x604040, 60: 0x505030, 235: 0x808080}
-    shown = set(shades)
+    # Render the chosen layers and the outlines with the labels on top. At
+    # the top the supply straps on M7 to M9 would hide the rest, and in the
+    # partition the M6 supply pins.
+    palette = {19: 0x303030, 20: 0x304050, 30: 0x305040, 40: 0x404070, 50: 0x604040, 60: 0x505030,
+               235: 0x808080}
+    shown = {int(layer) for layer in args.layers.split()} | {235}
+    shades = {layer: palette.get(layer, 0x606060) for layer in shown}
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("text-font", "0")

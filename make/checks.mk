@@ -48,8 +48,10 @@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(or $(5),flow/picture.tcl) 
 endef
 
 .PHONY: picture-quad
-picture-quad: $(BUILD)/quad/detail_place.odb
-	$(call draw-picture,quad,$(BUILD)/quad/detail_place.def,doc/layout_quadrant.png,0.2)
+picture-quad: $(BUILD)/quad/final.gds
+	$(PYTHON_EXE) flow/picture_labels.py --gds $(BUILD)/quad/final.gds --def $(BUILD)/quad/final.def \
+	    --lefs "$(call macro-lefs,quad)" --layers "19 20 30 40 50" --label-size 3 \
+	    --pixels 700 --out doc/layout_quadrant.png
 
 # Pin orders of the routed levels, committed as hand-off views
 .PHONY: pin-order
@@ -93,3 +95,16 @@ signoff: final-quad abstract-quad final-top
 	grep -E "^(PASS|FAIL|SIGNOFF)" $(TESTPOWER)/make.log || true; \
 	$(MAKE) power-targets || status=1; \
 	exit $$status
+
+# Hold cells of each routed level by class, with their power from the level's
+# sign-off run, and the network port paths of the routed top at FF and SS
+.PHONY: hold-cells port-paths
+hold-cells: $(BUILD)/quad/final.v $(BUILD)/top/final.v
+	python3 scripts/hold_cells.py --netlist $(BUILD)/quad/final.v --lefs "$(CELL_LEFS) $(call macro-lefs,quad)" \
+	    --power $(BUILD)/signoff/mdc_quadrant/power/instances.tsv
+	python3 scripts/hold_cells.py --netlist $(BUILD)/top/final.v \
+	    --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
+	    --power $(BUILD)/signoff/blackcap_mdc/power/instances.tsv
+port-paths: $(BUILD)/top/final.odb
+	$(call run-layout,top,blackcap_mdc,port_paths,FF)
+	$(call run-layout,top,blackcap_mdc,port_paths,SS)
