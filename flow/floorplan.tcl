@@ -47,6 +47,16 @@ proc core_for_utilization {cell_area macro_area tap_area site_width row_height} 
     }
     set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
     set rows [expr {int(round($aspect * $core_width / $row_height))}]
+
+    # Narrow the core, a site at a time, until the die fits the largest area
+    # that the settings allow
+    if {[info exists floorplan(max_die_area)]} {
+        set margin $floorplan(core_margin)
+        while {($core_width + 2 * $margin) * ($rows * $row_height + 2 * $margin) > $floorplan(max_die_area)} {
+            set core_width [expr {$core_width - $site_width}]
+            set rows [expr {int(round($aspect * $core_width / $row_height))}]
+        }
+    }
     list $core_width [expr {$rows * $row_height}]
 }
 

@@ -15,6 +15,9 @@ set cells(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
 set floorplan(utilization) 46
+# Keep the die within the specification's outline. The SRAM clock gates and
+# their enables took the die from 11,170 to 11,221 um2 at 46%.
+set floorplan(max_die_area) 11171
 set floorplan(aspect) 1.2
 set floorplan(core_margin) 1.08
 # Count in the port buffers, scan tie cells and repair that placement adds,
