@@ -173,6 +173,10 @@ The shift test drives ``scan_in`` 1 ns after the falling edge and samples
 ``scan_out`` 1 ns before the rising edge, with ``core_rst_n``,
 ``noc_rst_n`` and ``fab_rst_n`` held high.
 
+Every clock gate, the SRAM clock gates included, is held open by
+``scan_en``, so the SRAMs are clocked on every shift edge. Their enables then
+carry chain data, and their contents are lost during shift.
+
 All chains shift in parallel, so loading a pattern takes as many cycles as
 the longest chain has flops (264), which is 2.64 us at 100 MHz. A bit
 shifted into a chain appears at its ``scan_out`` after as many rising edges
@@ -186,7 +190,8 @@ functional periods (``core_clk`` 0.937 ns, ``fab_clk`` 2.5 ns), so the
 constraints cover a launch and capture at speed in both clocks. The resets
 reach their flops without synchronizers in this mode, so change
 ``core_rst_n``, ``noc_rst_n`` and ``fab_rst_n`` only between captures. The
-SRAM arrays are not on any chain.
+SRAM arrays are not on any chain. Each SRAM clock gate follows the access
+enable that the captured state gives its port.
 
 Test access port
 ----------------
@@ -277,6 +282,9 @@ switched to ``core_clk``.
 
 An engine performs one operation per ``core_clk`` cycle, and the engines
 run side by side, so the descriptor queue SRAM sets the length of the test.
+Each SRAM port is clocked through its clock gate only in the cycles in which
+the engine accesses it. A partition's engine writes or reads, never both in
+one cycle, so either its write ports or its read ports are clocked.
 The operation counts are the words times 10 for March C-, and times 16 with
 the mask test. A partition's engine drives its eight SRAMs with the same
 addresses and data. It compares load SRAM 0 itself, and seven comparators
@@ -658,6 +666,10 @@ What is not covered
   timing at 100 MHz rests on static timing alone.
 - The TAP, the synchronizers listed under Scan chains and the SRAM arrays
   are not tested by scan.
+- An SRAM clock gate stuck open (its ``ENA`` pin stuck at 1) escapes both
+  MBIST and scan. A macro clocked with its enable low
+  keeps its contents and its read data, so the fault costs only power. A
+  gate stuck closed fails MBIST.
 - The SRAMs are simulated with behavioural models that have the pins of the
   kit's LEF, because the kit's own models are wrong or empty. Apart from the
   stuck write-mask bit, no SRAM fault is injected, and MBIST gives one fail

@@ -238,11 +238,14 @@ set timing(hold_at_route) {noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag
 # Clock trees. The partitions' clock pins stay on the tree, which balances
 # them by the insertion delay of their views. The spine SRAMs' clock gates
 # stay off the tree builder, which would put the SRAMs on a macro tree of
-# their own, and are hung on the register tree afterwards, four levels above
-# a leaf net. Hung one level above, where the SRAM pins hung without gates,
-# the gate's delay put the SRAMs 72 ps after their launching registers at
-# FF, 780 ends missed hold after the tree against 455, and the repair took
-# 2,723 hold buffers against 1,106.
+# their own, and are hung on the register tree afterwards, three levels
+# above a leaf net. Hung one level above, where the SRAM pins hung without
+# gates, the gate's delay put the SRAMs 72 ps after their launching
+# registers at FF, and the repair after the tree took 2,723 hold buffers. On
+# one placement, hung two, three and four levels above, the tree's repair
+# took 1,986, 1,361 and 1,214 hold buffers, and setup at global route was
+# +34.9, +47.8 and +3.7 ps: four levels clock the SRAMs so early that their
+# address and data paths lose the setup.
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts(root_buffer) BUFx12_ASAP7_75t_R
@@ -250,11 +253,11 @@ set cts(hang_buffer) BUFx4_ASAP7_75t_R
 set cts(gates) {u_txn_tracker.u_entries.u_*_gate.u_icg u_thread_seq.u_queue.u_gate.u_icg u_store_stage.u_*.u_gate.u_icg}
 set cts(gate_cell) ICGx4_ASAP7_75t_R
 set cts(hang) {
-    {u_txn_tracker.u_entries.u_wr_gate.u_icg/CLK 4}
-    {u_txn_tracker.u_entries.u_rd_gate.u_icg/CLK 4}
-    {u_thread_seq.u_queue.u_gate.u_icg/CLK 4}
-    {u_store_stage.u_data.u_gate.u_icg/CLK 4}
-    {u_store_stage.u_header.u_gate.u_icg/CLK 4}
+    {u_txn_tracker.u_entries.u_wr_gate.u_icg/CLK 3}
+    {u_txn_tracker.u_entries.u_rd_gate.u_icg/CLK 3}
+    {u_thread_seq.u_queue.u_gate.u_icg/CLK 3}
+    {u_store_stage.u_data.u_gate.u_icg/CLK 3}
+    {u_store_stage.u_header.u_gate.u_icg/CLK 3}
 }
 set cts(muxes) {}
 # Bound the skew of every tree. Left free, the builder spread the top's
