@@ -83,45 +83,46 @@ set file [open $build/port_paths_$corner.csv w]
 puts $file "port,direction,register,pin_to_register_um,clock_offset_ps,slack_ps,cells_ps,hold_cells,hold_ps,wires_ps,other_slack_ps"
 set rows {}
 set count 0
-foreach port $inputs {
+
+# Give the row of one port: its worst hold path for an input, its worst setup
+# path for an output, and the register at the other end
+proc port_row {direction port} {
+    global mean count
     set name [get_full_name $port]
-    set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+        set other [find_timing_paths -from $port -path_delay max -group_path_count 1]
+        set end endpoint
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+        set other [find_timing_paths -to $port -path_delay min -group_path_count 1]
+        set end startpoint
+    }
     if {![llength $paths]} {
-        puts "port_paths_$corner: no hold path from $name"
-        continue
+        puts "port_paths_$::corner: no path at $name"
+        return {}
     }
     set path [lindex $paths 0]
-    set end [get_property $path endpoint]
-    set register [get_full_name [get_cells -of_objects $end]]
+    set register [get_full_name [get_cells -of_objects [get_property $path $end]]]
     set latency [clock_latency [get_pins $register/CLK]]
     lassign [path_parts $path] cell_delay hold_delay wire_delay hold_cells
     set gap [distance [pin_location $name] [cell_location $register]]
     set offset [expr {$latency eq "" ? "" : $latency - $mean}]
-    set other [find_timing_paths -from $port -path_delay max -group_path_count 1]
     set other_slack [expr {[llength $other] ? [get_property [lindex $other 0] slack] : ""}]
-    lappend rows [list input $name $register $gap $offset [get_property $path slack] $cell_delay $hold_cells $hold_delay $wire_delay $other_slack]
-    if {[incr count] % 100 == 0} { puts "port_paths_$corner: $count ports done" }
+    if {[incr count] % 100 == 0} { puts "port_paths_$::corner: $count ports done" }
+    list $direction $name $register $gap $offset [get_property $path slack] $cell_delay $hold_cells $hold_delay \
+        $wire_delay $other_slack
 }
 
-# Output ports: from the register that launches the data to the pin
+# Input ports to the register that captures them, output ports from the
+# register that launches them
+foreach port $inputs {
+    set row [port_row input $port]
+    if {[llength $row]} { lappend rows $row }
+}
 foreach port $outputs {
-    set name [get_full_name $port]
-    set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-        puts "port_paths_$corner: no setup path to $name"
-        continue
-    }
-    set path [lindex $paths 0]
-    set start [get_property $path startpoint]
-    set register [get_full_name [get_cells -of_objects $start]]
-    set latency [clock_latency [get_pins $register/CLK]]
-    lassign [path_parts $path] cell_delay hold_delay wire_delay hold_cells
-    set gap [distance [pin_location $name] [cell_location $register]]
-    set offset [expr {$latency eq "" ? "" : $latency - $mean}]
-    set other [find_timing_paths -to $port -path_delay min -group_path_count 1]
-    set other_slack [expr {[llength $other] ? [get_property [lindex $other 0] slack] : ""}]
-    lappend rows [list output $name $register $gap $offset [get_property $path slack] $cell_delay $hold_cells $hold_delay $wire_delay $other_slack]
-    if {[incr count] % 100 == 0} { puts "port_paths_$corner: $count ports done" }
+    set row [port_row output $port]
+    if {[llength $row]} { lappend rows $row }
 }
 foreach row $rows {
     lassign $row direction name register gap offset slack cell_delay hold_cells hold_delay wire_delay other_slack

@@ -24,11 +24,8 @@ def fail(message):
 
 
 def sha256(path):
-    digest = hashlib.sha256()
     with open(path, "rb") as reader:
-        while block := reader.read(1 << 22):
-            digest.update(block)
-    return digest.hexdigest()
+        return hashlib.file_digest(reader, "sha256").hexdigest()
 
 
 def git(*arguments):
