@@ -489,12 +489,30 @@ the crossbars' gates. The gates are ``u_wr_gate`` and ``u_rd_gate`` in
 The gate's latch takes the enable while the clock is low, and the edge that
 follows clocks the macro. An access therefore needs no extra edge, and a
 response beat still reaches its SRAM at the eighth edge: the SRAM input
-register takes the write enable at edge 7, and the gate passes edge 8. The
-clock schedule hangs each gate's clock pin where the macro's clock pin hung
-before, and the macro's clock pin is the gate's only load. The macro is
-therefore clocked one gate delay later than before, still ahead of the
-registers that launch into it. The enable's setup at the gate is timed at SS
-and its hold at FF in every mode, against the gate's early clock.
+register takes the write enable at edge 7, and the gate passes edge 8.
+
+The layout sizes every SRAM gate to ``ICGx4_ASAP7_75t_R`` and places it
+beside its macro's clock pin, which is the gate's only load. The clock tree
+builder leaves the gates' clock pins out, and each is hung on the tree
+afterwards through a buffer of its own, as the macro pins were before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - hung on
+   * - partition, ``core_clk`` ports
+     - the root buffer's output, through a buffer beside the gate
+   * - partition, fabric-side ports
+     - the clock mux, whose inputs hang on the clock ports
+   * - top, spine SRAMs
+     - the tree three levels above the nearest leaf net
+
+The SRAMs are therefore clocked ahead of the registers that launch into
+them, except the fabric-side ports, whose path through the clock mux and the
+gate reaches them after the fabric ports' registers. Their inputs take hold
+buffers. The enable's setup at the gate is timed at SS and its hold at FF in
+every mode.
 
 Floorplan
 ---------

@@ -262,3 +262,112 @@ Findings of the design work
      - medium
      - The views are inputs of the stages that read them.
      - two builds of one commit with equal routed DEF
+
+Findings on the SRAM clock gates
+--------------------------------
+
+These findings come from a review of the SRAM clock gates that read only the
+design specification and the plan of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate adds its delay to the macro's clock, which removes the lead
+       that the SRAM inputs' 50 ps of hold rely on. An ICGx1 took 190 ps to
+       drive a macro's clock pin, and the partition's clock tree step then
+       added 1,428 hold buffers.
+     - high
+     - The clock tree step sizes each SRAM gate to ``ICGx4_ASAP7_75t_R`` and
+       places it beside its macro's clock pin, and hangs the gate where the
+       macro's pin hung. The fabric-side macros, behind the clock mux, are
+       still clocked after the fabric port's registers and take hold
+       buffers on their inputs.
+     - sign-off ``slack`` (hold at FF in every mode), hold cells by class in
+       the run record
+   * - G2
+     - Stopping the deselected clock by a broad name could stop a clock at a
+       core-side gate, which would leave its paths untimed.
+     - high
+     - The stop names the load SRAMs' read gates and the store SRAMs' write
+       gates alone.
+     - ``make sram-gate-clocks`` (one clock at each gate in every mode, and a
+       failure on constraints that let both through), sign-off
+       ``constrained``
+   * - G3
+     - In scan shift ``scan_en`` holds every gate open, so shift saves no
+       SRAM clock power.
+     - low
+     - Kept, so that every clock gate follows one scan convention. Shift
+       power is measured and stays well below the functional peak.
+     - shift power configurations of both levels
+   * - G4
+     - The gate's clock arrives before the registers that launch its
+       enable, which shortens the enable's setup, and at the top some
+       enables are decoded from several flops.
+     - medium
+     - None needed. The gating checks are timed at SS and FF in every mode.
+     - sign-off ``slack`` (gating setup and hold)
+   * - G5
+     - When the MBIST flag changes, the clock mux switches while a fabric
+       access may hold a fabric-side gate open, and a short pulse could
+       reach the macro.
+     - low
+     - None. The mux and its select are as before, and without the gates the
+       pulse reached the macro in every case. The gate's enable switches to
+       the BIST engine's, which is low until the engine starts, on the same
+       synchronized flag as the mux.
+     - ``test=mbist``, MBIST on the final netlists. Entry during fabric
+       traffic is not simulated.
+   * - G6
+     - In test mode the clock mux select is a scan flop, so shift could move
+       the fabric-side gates between clocks.
+     - low
+     - None. Shift runs both clocks at the same period, and the select and
+       mux are as before.
+     - ``make scan-shift-quad``, ``make scan-shift-top``
+   * - G7
+     - Power follows activity once the clocks are gated, so a workload that
+       leaves ports idle reads low, and MBIST could become the peak.
+     - medium
+     - Both levels take power over the full-rate window of their workload,
+       and each test mode is measured beside it.
+     - sign-off ``power``, MBIST, shift and capture power configurations
+   * - G8
+     - In zero-delay simulation a macro clocked through a gate could take
+       its inputs after the registers that drive them have changed.
+     - medium
+     - None needed. The gate passes the edge in the same time step, ahead of
+       the registers' updates.
+     - every bench run on the RTL, sign-off ``gatesim``; the bench figures
+       equal those of release 1.1 (``bench_fill_4k_cycles`` 128,
+       ``bench_mbist_cycles`` 2,807)
+   * - G9
+     - A gate stays open in reset wherever its enable comes from logic that
+       another reset clears, such as the tracker's read on the network
+       response valid.
+     - low
+     - The design specification states the reset of each gate's enable.
+     - reading of the RTL
+   * - G10
+     - A gate stuck open costs only power, since a macro that is clocked
+       with its enable low keeps its contents and read data. Neither MBIST
+       nor scan observes it.
+     - low
+     - None. This is listed as a test escape.
+     - none
+   * - G11
+     - The gates change the function at every macro clock pin, so the claim
+       that no cycle count changes needs more than equivalence of the final
+       netlist with its own RTL.
+     - medium
+     - None needed.
+     - sign-off ``equiv`` and ``rtl``, ``make sram-gates`` (each macro clock
+       pin behind one gate whose enable is the macro's enable), the bench
+       figures above
