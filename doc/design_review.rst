@@ -285,9 +285,12 @@ design specification and the plan of the change.
        added 1,428 hold buffers.
      - high
      - The clock tree step sizes each SRAM gate to ``ICGx4_ASAP7_75t_R`` and
-       places it beside its macro's clock pin, and hangs the gate where the
-       macro's pin hung. The fabric-side macros, behind the clock mux, are
-       still clocked after the fabric port's registers and take hold
+       places it beside its macro's clock pin. The partition's gates hang
+       where the macro pins hung, and the top's three levels above a leaf
+       net instead of one. The tree's hold repair at the top then took 1,361
+       buffers, against 2,723 one level above a leaf net on an earlier
+       placement. The fabric-side macros, behind the clock mux,
+       are still clocked after the fabric port's registers and take hold
        buffers on their inputs.
      - sign-off ``slack`` (hold at FF in every mode), hold cells by class in
        the run record
