@@ -275,12 +275,12 @@ set route(slew_margin) 10
 # detailed routes, in stages of their own before finish
 set route(eco) 1
 set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
-# Aim 5 ps over hold at the input ports, timed at FF alone on the
-# extracted routes as sign-off times them. A BUFx2 adds 12 to 13 ps there
-# and costs 25 to 31 ps of setup at SS. At 12 ps the ECO gave most inputs a
-# buffer more than hold needs, and sign-off found the worst input 0.5 ps
-# above the ECO's own figure.
-set route(eco_hold_margin) 5.0
+# Aim 10 ps over hold at the input ports, timed at FF alone on the
+# extracted routes. A BUFx2 adds 12 to 13 ps there and costs 25 to 31 ps of
+# setup at SS. At 12 ps the ECO gave most inputs a buffer more than hold
+# needs. At 5 ps sign-off found noc_rsp_data[229] 3.5 ps short of hold at FF
+# (run r14), 8.5 ps below the ECO's own figure.
+set route(eco_hold_margin) 10.0
 set route(eco_hold_passes) 8
 # Setup slack that the routed ECO aims for at SS by sizes and thresholds
 set route(eco_setup_margin) 5.0
