@@ -20,19 +20,19 @@ blackcap_mdc,bench_peak_wr_valid_fraction,1
 blackcap_mdc,bench_read_beats_per_cycle,1
 blackcap_mdc,bench_response_beats_per_cycle,0.997
 blackcap_mdc,bench_write_beats_per_cycle,1
-blackcap_mdc,cell_area_um2,5643.9
+blackcap_mdc,cell_area_um2,5605.63
 blackcap_mdc,core_area_um2,69201.1
 blackcap_mdc,die_area_um2,70394.7
-blackcap_mdc,excepted_endpoints,9014
+blackcap_mdc,excepted_endpoints,8968
 blackcap_mdc,exceptions,29
-blackcap_mdc,hold_slack_ns,0.010311
+blackcap_mdc,hold_slack_ns,0.002939
 blackcap_mdc,max_delays_ns,33.437
 blackcap_mdc,period_ns,0.937
-blackcap_mdc,power_mw,293.087
-blackcap_mdc,setup_slack_ns,0.02848
-blackcap_mdc,synth_cells,28351
-blackcap_mdc,timed_endpoints,70577
-blackcap_mdc,wire_length_um,524396
+blackcap_mdc,power_mw,258.359
+blackcap_mdc,setup_slack_ns,0.053798
+blackcap_mdc,synth_cells,28985
+blackcap_mdc,timed_endpoints,70573
+blackcap_mdc,wire_length_um,492441
 mdc_quadrant,bench_fab_rd_per_fab_cycle,1
 mdc_quadrant,bench_fab_wr_per_fab_cycle,1
 mdc_quadrant,bench_ld_beats_per_core_cycle,1
@@ -43,16 +43,16 @@ mdc_quadrant,bench_peak_to_ns,5392.08
 mdc_quadrant,bench_shift_from_ns,46.98
 mdc_quadrant,bench_shift_to_ns,24052
 mdc_quadrant,bench_st_out_beats_per_core_cycle,1
-mdc_quadrant,cell_area_um2,2699.25
+mdc_quadrant,cell_area_um2,2729.17
 mdc_quadrant,core_area_um2,10716.3
 mdc_quadrant,die_area_um2,11170
 mdc_quadrant,excepted_endpoints,1608
 mdc_quadrant,exceptions,21
-mdc_quadrant,hold_slack_ns,0.010115
+mdc_quadrant,hold_slack_ns,0.010272
 mdc_quadrant,max_delays_ns,13.437
 mdc_quadrant,period_ns,0.937
-mdc_quadrant,power_mw,60.4553
-mdc_quadrant,setup_slack_ns,0.045289
-mdc_quadrant,synth_cells,16999
-mdc_quadrant,timed_endpoints,24320
-mdc_quadrant,wire_length_um,152949
+mdc_quadrant,power_mw,54.0142
+mdc_quadrant,setup_slack_ns,0.093256
+mdc_quadrant,synth_cells,17155
+mdc_quadrant,timed_endpoints,24384
+mdc_quadrant,wire_length_um,152257
