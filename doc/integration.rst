@@ -142,7 +142,7 @@ north end of their span and the lower copies at the south end.
 
 The pin orders are kept in ``flow/pins/`` (``make pin-order``), one line a
 pin with its edge, position along the edge, layer and centre. Both files
-were written from the routed levels of run r13 (``make handoff`` compares
+were written from the routed levels of run r14 (``make handoff`` compares
 them with the final DEF). The pin
 placer sets the order inside each edge's span at every rebuild, so take the
 order from the views of the layout you integrate, and write the file again
@@ -173,7 +173,7 @@ not from the clock pin. The router stop's own registers must therefore be
 clocked at the same instant as the block's network port registers, which is
 the clock pin plus the insertion delay below. The same holds for the fabric
 and the TAP on their clocks. Mean insertion delays of the final top of run
-r13, from ``make clock-report``:
+r14, from ``make clock-report``:
 
 .. list-table::
    :header-rows: 1
@@ -185,28 +185,29 @@ r13, from ``make clock-report``:
      - FF (ps)
    * - ``core_clk``
      - network port registers (633)
-     - 460.0
-     - 329.4
-     - 254.2
+     - 435.7
+     - 304.6
+     - 230.1
    * - ``fab_clk``
      - the top's registers, register port among them (338)
-     - 418.0
-     - 298.4
-     - 229.5
+     - 486.4
+     - 337.9
+     - 252.7
    * - ``fab_clk``
      - each partition's registers, fabric ports among them (167 a copy)
-     - 399.9 to 402.9
-     - 289.7 to 291.5
-     - 224.6 to 227.7
+     - 477.8 to 485.6
+     - 336.9 to 346.8
+     - 255.8 to 266.3
    * - ``jtag_tck``
      - the TAP's registers (53)
-     - 305.4
-     - 222.7
-     - 174.8
+     - 351.1
+     - 246.0
+     - 185.2
 
 Sign-off requires the network port registers to lie within 5% of the
-period (46.85 ps) of their mean arrival at every corner. They lie -2.7 to
-+15.6 ps about it at SS and -5.9 to +2.5 ps at FF (same report).
+period (46.85 ps) of their mean arrival at every corner. They lie -3.0 to
++8.0 ps about their own mean at SS and -2.3 to +12.2 ps at FF (same
+report).
 
 Port budgets
 ------------
@@ -335,8 +336,10 @@ least 20,000 ``core_clk`` cycles with ``core_clk`` running, load MBIST_STATUS
 and shift out its 37 bits. Bit 0 is done and bit 1 + k is the fail bit of
 macro k. Loading MBIST_STATUS leaves MBIST mode, which resets the core and
 fabric logic again. Done was seen within 2,807 cycles in the bench run
-``test=mbist`` of run r13, and within 2,679 cycles on the final netlists of
-run r13 (``make tests``).
+``test=mbist`` of run r14, and within 2,679 cycles on the final netlists of
+run r14 (``make tests``). Each SRAM port is clocked only in the cycles in
+which the MBIST engine or the function accesses it (*Blackcap-MDC design
+specification*, section SRAM clock gates).
 
 Supply
 ------

@@ -8,7 +8,7 @@ M9 and M8 straps, passes down through M7 to the M6 supply pins of the four
 the cells on the M1 and M2 rails. Sign-off judges the static drop on each
 rail of each level at the power of that level's workload run, counted over
 the window in which every stream of the run is at full rate. The figures are
-those of run r13, the run of record for release 1.1, at TT, unless a row
+those of run r14, the run of record for release 1.2, at TT, unless a row
 names another run.
 
 Supply and grid
@@ -52,6 +52,13 @@ M7 pairs every 2.7 um would have given 1.85%, but they lengthened the
 longest ``core_clk`` arrival at SS from 495 to 523 ps and left setup at
 -0.3 ps.
 
+The top's M5 pairs are placed from the tracker SRAM's pin edge, 1.0 um
+inside it, which keeps them clear of every spine SRAM's pin edge. Counted
+from the core's edge they moved with the partitions' width, and in a build
+whose partitions were 0.2 um wider a pair lay 0.06 um inside the tracker's
+pin edge. The supply vias beside its signal pins were then taken out, and the
+tracker's VSS drop rose from 14.3 to 18.8 mV.
+
 Inside the partition the M5 straps stand every 1.8 um. The SRAMs take their
 supply from M4 stripes across their width, and with M5 at 5.4 um each stripe
 met one or two M5 straps, which left 0.758% of drop at the SRAMs in run r04.
@@ -94,7 +101,8 @@ met one or two M5 straps, which left 0.758% of drop at the SRAMs in run r04.
      - 0.12
      - 0.072
      - 5.4
-     - first strap centred 0.3 um inside the core, outside the partitions
+     - first strap centred 1.0 um inside the tracker SRAM's pin edge,
+       outside the partitions
    * - top
      - M6
      - horizontal
@@ -150,7 +158,7 @@ no more than 2.4%.
 
 The split follows where the resistance lies. All of the block's current
 enters at 25 bumps and crosses M9, M8 and M7 to pins that may lie up to
-50 um from the nearest bump of their rail. A partition's current (86.4 mA
+50 um from the nearest bump of their rail. A partition's current (77.2 mA
 at its peak) enters over 42 pins a rail, 2.7 um apart over its whole area,
 so no cell lies more than 1.35 um from a pin of each rail. The partition
 therefore takes 0.3% (2.1 mV) and the top the remaining 2.1% (14.7 mV), and
@@ -180,7 +188,7 @@ every ``fab_clk`` cycle. Its window starts 64 cycles after the streams and
 lasts exactly 4,096 ``core_clk`` cycles, and the run fails when any rate in
 it is below 1.
 
-.. list-table:: Full-rate windows, run r13
+.. list-table:: Full-rate windows, runs r13 and r14 (equal)
    :header-rows: 1
 
    * - level
@@ -222,77 +230,254 @@ Power and drop at the peak
 Each SRAM counts the power of its typical-only Liberty model plus the
 figure that the specification gives it (1.8 mW for ``fakeregfile_128x64``,
 3.0 mW for ``fakeram_256x128`` and 4.0 mW for ``fakeram7_64x256``), which
-sign-off adds to each instance. Internal, switching and leakage power below
-are Liberty's and leave those figures out.
+sign-off adds to each instance in every mode. Internal, switching and
+leakage power below are Liberty's and leave those figures out.
 
-.. list-table:: Power and drop at the peak, TT, run r13
+.. list-table:: Power and drop at the peak, TT, release 1.1 (run r13) against release 1.2 (run r14)
    :header-rows: 1
 
    * - figure
-     - partition ``mdc_quadrant``
-     - top ``blackcap_mdc``
+     - partition, 1.1
+     - partition, 1.2
+     - top, 1.1
+     - top, 1.2
    * - power
-     - 60.46 mW (86.4 mA)
-     - 293.09 mW (418.7 mA)
+     - 60.46 mW
+     - 54.01 mW
+     - 293.09 mW
+     - 258.36 mW
    * - internal, switching and leakage power
      - 38.35, 6.67 and 1.03 mW
+     - 31.96, 6.62 and 1.03 mW
      - 28.79, 9.14 and 0.54 mW
+     - 20.06, 8.91 and 0.54 mW
    * - SRAMs, Liberty and the specification's figures
-     - 32.94 and 14.40 mW (eight ``fakeregfile_128x64``)
-     - 14.87 and 12.80 mW (the four spine SRAMs)
+     - 32.94 and 14.40 mW
+     - 26.49 and 14.40 mW
+     - 14.87 and 12.80 mW
+     - 6.35 and 12.80 mW
    * - partitions
      -
-     - 241.82 mW (four at 60.46 mW)
-   * - clock network, sequential and combinational cells
-     - 1.64, 5.22 and 6.26 mW
-     - 4.51, 11.41 and 7.68 mW
+     -
+     - 241.82 mW
+     - 216.06 mW
    * - worst drop, VDD
      - 0.210% (1.47 mV)
+     - 0.169% (1.18 mV)
      - 1.83% (12.80 mV)
+     - 1.87% (13.10 mV)
    * - worst drop, VSS
      - 0.182% (1.28 mV)
+     - 0.150% (1.05 mV)
      - 2.04% (14.30 mV)
-   * - limit
+     - 2.07% (14.51 mV)
+   * - limit, and the release 1.2 target
      - 0.3%
+     - 0.3%, 0.25%
      - 2.1%
+     - 2.1%, 1.90%
 
-Run r12 took the mean power of the whole workload run, in which the
-full-rate streams made up about a quarter of the cycles, and the partition's
-power came from the top's testbench around ``u_quad0``.
+SRAM clock gating
+-----------------
 
-.. list-table:: Before and after the peak window
+The kit's SRAM views charge about 1.345 pJ on every rising and falling edge
+of ``wclk``, ``rclk`` and ``clk``, with no condition on the enable, so an
+SRAM port clocked without an access costs as much as one that is used. In
+release 1.2 each SRAM port is clocked through a gate that its access in the
+cycle opens (*Blackcap-MDC design specification*, section SRAM clock gates).
+At the peak every load SRAM is written and every store SRAM read in each
+``core_clk`` cycle, so the saving comes from the fabric ports, each of which
+touches one of its four SRAMs in a ``fab_clk`` cycle, and at the top from
+the staging and queue SRAMs, which the peak window hardly uses. The tracker
+SRAM is read and written in almost every cycle of the window, so its gates
+save little there.
+
+The tables give each level's own cells, summed from the sign-off power
+table by ``scripts/power_breakdown.py``. The specification's SRAM figures
+and, at the top, the partitions come on top of them.
+
+.. list-table:: Partition at the peak by group, TT (mW)
    :header-rows: 1
 
-   * - level
-     - figure
-     - run r12, mean of the whole run
-     - run r13, full-rate window
-   * - partition
-     - power
-     - 49.01 mW
-     - 60.46 mW
-   * - partition
-     - worst drop
-     - 0.241%
-     - 0.210%
-   * - top
-     - power
-     - 243.31 mW
-     - 293.09 mW
-   * - top
-     - worst drop, VDD
-     - 1.78%
-     - 1.83%
-   * - top
-     - worst drop, VSS
-     - 2.06% (14.39 mV)
-     - 2.04% (14.30 mV)
+   * - group
+     - release 1.1
+     - release 1.2
+     - change
+   * - SRAM macros (Liberty)
+     - 32.94
+     - 26.49
+     - -6.44
+   * - SRAM clock gates
+     - 0
+     - 0.13
+     - +0.13
+   * - clock tree
+     - 1.64
+     - 1.50
+     - -0.13
+   * - hold cells
+     - 0.13
+     - 0.26
+     - +0.14
+   * - other cells
+     - 11.35
+     - 11.22
+     - -0.13
+   * - total of the cells and macros
+     - 46.06
+     - 39.61
+     - -6.44
 
-Almost all of the rise at the partition is in its cells (13.12 mW in the
-window), because the 256-bit load and store paths and the crossbars switch
-in every cycle. The SRAMs' part hardly changes, since their models charge a
-fixed energy for every clock edge and their clocks run throughout. The drop
-still fell, because each M6 pin now carries half the current.
+.. list-table:: Top at the peak by group, its own cells, TT (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.2
+     - change
+   * - SRAM macros (Liberty)
+     - 14.87
+     - 6.35
+     - -8.53
+   * - SRAM clock gates
+     - 0
+     - 0.03
+     - +0.03
+   * - clock tree
+     - 4.51
+     - 4.72
+     - +0.21
+   * - hold cells
+     - 1.31
+     - 0.59
+     - -0.72
+   * - other cells
+     - 17.78
+     - 17.81
+     - +0.03
+   * - total of the cells and macros
+     - 38.47
+     - 29.50
+     - -8.96
+
+The four partitions add 216.06 mW (four at 54.01 mW) against 241.82 mW, and
+the specification's SRAM figures 12.80 mW at both releases. At the top the
+staging SRAMs saved most: a beat goes straight to the network port while the
+staging is empty, so in the peak window they are hardly accessed.
+
+The partition's hold cells grew, because the fabric-side SRAMs, clocked
+through the clock mux and then their gates, are clocked after the fabric
+port's registers, and their inputs take hold cells. At the top the hold
+cells fell with the network inputs' repair (see *Blackcap-MDC design
+specification*, section Clock trees, and run r14).
+
+A cell inside a partition sees the partition's drop on top of the top's
+drop at that partition's pins, and the two added must stay within 2.4%.
+At the peak the top's drop at the partitions' pins is at most 1.49% on VDD
+(``u_quad1``) and 1.75% on VSS (``u_quad2``), so a cell inside a partition
+sees at most 1.66% and 1.90%.
+
+The top's worst node at the peak is the tracker SRAM at the north end of the
+spine, with 13.10 mV on VDD and 14.51 mV on VSS (1.87% and 2.07%), within the
+2.1% limit but over the 1.90% target of release 1.2. Its drop is local: the
+tracker is read and written in nearly every cycle of the window, so its gates
+save little, and it takes its supply through its M4 stripes from the one or
+two M5 pairs of each rail that cross its 8.36 um width. The partitions'
+pins, the next nodes, lie at 10.41 and 12.28 mV.
+
+SRAM clock gating
+-----------------
+
+The kit's SRAM views charge about 1.345 pJ on every rising and falling edge
+of ``wclk``, ``rclk`` and ``clk``, with no condition on the enable, so an
+SRAM port clocked without an access costs as much as one that is used. In
+release 1.2 each SRAM port is clocked through a gate that its access in the
+cycle opens (*Blackcap-MDC design specification*, section SRAM clock gates).
+At the peak every load SRAM is written and every store SRAM read in each
+``core_clk`` cycle, so the saving comes from the fabric ports, each of which
+touches one of its four SRAMs in a ``fab_clk`` cycle, and at the top from
+the staging and queue SRAMs, which the peak window hardly uses. The tracker
+SRAM is read and written in almost every cycle of the window, so its gates
+save little there.
+
+The tables give each level's own cells, summed from the sign-off power
+table by ``scripts/power_breakdown.py``. The specification's SRAM figures
+and, at the top, the partitions come on top of them.
+
+.. list-table:: Partition at the peak by group, TT (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.2
+     - change
+   * - SRAM macros (Liberty)
+     - 32.94
+     - 26.49
+     - -6.44
+   * - SRAM clock gates
+     - 0
+     - 0.13
+     - +0.13
+   * - clock tree
+     - 1.64
+     - 1.50
+     - -0.13
+   * - hold cells
+     - 0.13
+     - 0.26
+     - +0.14
+   * - other cells
+     - 11.35
+     - 11.22
+     - -0.13
+   * - total of the cells and macros
+     - 46.06
+     - 39.61
+     - -6.44
+
+.. list-table:: Top at the peak by group, its own cells, TT (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - release 1.2
+     - change
+   * - SRAM macros (Liberty)
+     - 14.87
+     - 6.35
+     - -8.53
+   * - SRAM clock gates
+     - 0
+     - 0.03
+     - +0.03
+   * - clock tree
+     - 4.51
+     - 4.72
+     - +0.21
+   * - hold cells
+     - 1.31
+     - 0.59
+     - -0.72
+   * - other cells
+     - 17.78
+     - 17.81
+     - +0.03
+   * - total of the cells and macros
+     - 38.47
+     - 29.50
+     - -8.96
+
+The four partitions add 216.06 mW (four at 54.01 mW) against 241.82 mW, and
+the specification's SRAM figures 12.80 mW at both releases. At the top the
+staging SRAMs saved most: a beat goes straight to the network port while the
+staging is empty, so in the peak window they are hardly accessed.
+
+The partition's hold cells grew, because the fabric-side SRAMs, clocked
+through the clock mux and then their gates, are clocked after the fabric
+port's registers, and their inputs take hold cells. At the top the hold
+cells fell with the network inputs' repair (see *Blackcap-MDC design
+specification*, section Clock trees, and run r14).
 
 A cell inside a partition sees the partition's drop on top of the top's
 drop at that partition's pins, and the two added must stay within 2.4%.
@@ -389,72 +574,87 @@ activity of capture cycles after a shift. A capture from random scan data
 can switch more flops than the functional peak does, so the capture figure
 is no upper bound on capture power.
 
-.. list-table:: Test modes against the functional peak, TT, run r13
+.. list-table:: Test modes, TT, release 1.1 (run r13) against release 1.2 (run r14)
    :header-rows: 1
 
    * - level
      - mode
-     - power
-     - against the peak
-     - worst drop, VDD
-     - worst drop, VSS
-     - share
+     - power, 1.1
+     - power, 1.2
+     - of the 1.2 peak
+     - worst drop, 1.1
+     - worst drop, 1.2 (VDD, VSS)
    * - partition
      - functional peak
      - 60.46 mW
+     - 54.01 mW
      - 1.00
-     - 0.210% (1.47 mV)
-     - 0.182% (1.28 mV)
-     - 0.3%
+     - 0.210%
+     - 0.169%, 0.150%
    * - partition
      - MBIST
      - 64.69 mW
-     - 1.07
-     - 0.246% (1.72 mV)
-     - 0.264% (1.85 mV)
-     - 0.3%, met
+     - 41.16 mW
+     - 0.76
+     - 0.264%
+     - 0.169%, 0.150%
    * - partition
-     - shift
+     - scan shift
      - 21.27 mW
-     - 0.35
-     - 0.067% (0.47 mV)
-     - 0.068% (0.47 mV)
-     - 0.3%, met
+     - 21.29 mW
+     - 0.39
+     - 0.068%
+     - 0.067%, 0.068%
+   * - partition
+     - scan capture
+     - not measured
+     - 54.01 mW
+     - 1.00
+     - not measured
+     - 0.169%, 0.150%
    * - top
      - functional peak
      - 293.09 mW
+     - 258.36 mW
      - 1.00
-     - 1.83% (12.80 mV)
-     - 2.04% (14.30 mV)
-     - 2.1%
+     - 2.04%
+     - 1.87%, 2.07%
    * - top
      - MBIST
      - 305.55 mW
-     - 1.04
-     - 1.84% (12.87 mV)
-     - 2.09% (14.62 mV)
-     - 2.1%, met
+     - 202.87 mW
+     - 0.79
+     - 2.089%
+     - 1.13%, 1.37%
    * - top
-     - shift
+     - scan shift
      - 103.39 mW
-     - 0.35
-     - 0.58% (4.09 mV)
-     - 0.69% (4.86 mV)
-     - 2.1%, met
+     - 103.36 mW
+     - 0.40
+     - 0.69%
+     - 0.60%, 0.70%
+   * - top
+     - scan capture
+     - not measured
+     - 258.36 mW
+     - 1.00
+     - not measured
+     - 1.87%, 2.07%
 
-In MBIST mode the partition draws 7% more than at its functional peak. Its
-SRAMs take 47.08 mW by Liberty against 32.94 mW, because both ports of
-every SRAM are clocked by ``core_clk``, while the logic held in reset leaves
-3.22 mW of the cells' 13.12 mW. MBIST is therefore the partition's
-heaviest draw, and its drop still meets the partition's 0.3% share at that
-power. In shift the partition draws about a third of its peak.
-Of its 21.27 mW, 14.40 mW are the specification's SRAM figures, which
-sign-off adds in every mode, so the shift figure overstates what the SRAMs
-draw with their clocks at 10 ns.
+With the gates, MBIST no longer draws more than the functional peak. A
+partition's engine writes or reads in each cycle, never both, so only half
+of its SRAM ports are clocked, where both ports of every SRAM ran on
+``core_clk`` before. The partition's SRAMs take 23.53 mW by
+Liberty in MBIST mode against 47.08 mW in release 1.1.
 
-At the top, MBIST mode draws 4% more than the functional peak (305.55
-against 293.09 mW), all of it in the partitions, and the drop meets the
-top's 2.1% share at that power. Scan shift draws about a third of the peak.
+Scan shift saves nothing. ``scan_en`` holds every clock gate open, the SRAM
+gates included, so the SRAMs are clocked on every shift edge at 10 ns, as
+before. Of the partition's 21.29 mW, 14.40 mW are the specification's SRAM
+figures, which sign-off adds in every mode.
+
+The capture figures read the functional window with the capture
+constraints, so they equal the functional peak by construction. They are
+not the power of capture cycles after a shift (see Test modes above).
 
 Worst nodes
 -----------
@@ -464,72 +664,59 @@ one that the report gives for the instance's supply terminal. Partition
 locations are in the partition's own frame (R0), top locations in the
 die's.
 
-.. list-table:: Partition, run r13
+.. list-table:: Worst nodes, run r14
    :header-rows: 1
 
-   * - mode
+   * - level and mode
      - rail
      - instance
-     - location (um)
      - drop
-   * - functional peak
+   * - partition, functional peak
+     - VDD, VSS
+     - ``clkbuf_0_core_clk`` (67.554, 61.29)
+     - 1.18 mV (0.169%), 1.05 mV (0.150%)
+   * - partition, MBIST
+     - VDD, VSS
+     - ``clkbuf_0_core_clk`` (67.554, 61.29)
+     - 1.18 mV (0.169%), 1.05 mV (0.150%)
+   * - top, functional peak
+     - VDD, VSS
+     - ``u_txn_tracker.u_entries.u_macro``
+     - 13.10 mV (1.87%), 14.51 mV (2.07%)
+   * - top, MBIST
      - VDD
-     - ``clkbuf_0__02800_``
-     - 44.010, 89.370
-     - 1.47 mV (0.210%)
-   * - functional peak
-     - VDD
-     - ``g_sram[0].u_store.u_macro``, the worst SRAM
-     - 18.944, 17.736
-     - 1.13 mV (0.161%)
-   * - functional peak
+     - ``u_quad1`` pins
+     - 7.91 mV (1.13%)
+   * - top, MBIST
      - VSS
-     - ``clkbuf_0__02800_``
-     - 44.010, 89.100
-     - 1.28 mV (0.182%)
-   * - functional peak
-     - VSS
-     - ``g_sram[3].u_store.u_macro``, the worst SRAM
-     - 77.704, 18.120
-     - 1.14 mV (0.163%)
-   * - MBIST
-     - VDD
-     - ``u_load_rd_clk_mux.u_mux_clock_buffer2234``
-     - 49.572, 113.130
-     - 1.72 mV (0.246%)
-   * - MBIST
-     - VSS
-     - ``u_load_rd_clk_mux.u_mux_clock_buffer2234``
-     - 49.572, 112.860
-     - 1.85 mV (0.264%)
+     - ``_37491_`` (104.895, 253.8)
+     - 9.56 mV (1.37%)
 
-At the peak the worst node is the root buffer of the gated clock of the
-load crossbar's output stage, near the middle of the core. The worst SRAMs
-are those at the ends of both rows. In MBIST mode it is the buffer that the
-load SRAMs' read-clock mux drives in the middle of their four clock pins, at
-the north edge, where that clock now runs at ``core_clk``.
-
-At the top the tracker SRAM ``u_txn_tracker.u_entries.u_macro`` at the
-north end of the spine is the worst node at the peak, with 12.80 mV on VDD
-and 14.30 mV on VSS, followed by the partitions' pins (``u_quad1`` 11.64 mV
-on VDD, ``u_quad2`` 13.73 mV on VSS). In MBIST mode the partitions' pins are
-the worst nodes on VSS (``u_quad2``, 14.62 mV), and the tracker SRAM on VDD
-(12.87 mV). The top's MBIST-mode drop leaves 0.011 points of its 2.1%
-share, the smallest margin of any figure here.
+At the partition's peak the worst node is the root buffer of ``core_clk``
+near the middle of the core, in MBIST mode as well. In run r13 MBIST put it
+at the buffer of the load SRAMs' read-clock mux, where that clock ran at
+``core_clk`` on every edge.
 
 What is not covered
 -------------------
 
 - SRAM power. The SRAM models are typical-only, and the specification's
-  figure for each SRAM is a fixed addition in every mode. The SRAMs make up
-  78% of the partition's power at its peak, so every figure above is an
-  estimate until the macros have characterized models.
+  figure for each SRAM is a fixed addition in every mode. The kit's SRAM
+  views charge their clock energy on every edge whatever the enable, which
+  is what the clock gates save. A characterized macro that gates its clock
+  inside by its enable would charge less for an idle port, so the gates
+  would save less than the tables show. The SRAMs make up most of the
+  partition's power, so every figure above is an estimate until the macros
+  have characterized models.
 - Glitch power. The activity comes from a simulation without cell delays.
 - Other corners. Power and drop are taken at TT only.
-- Capture mode. Only MBIST and scan shift were measured among the test
-  modes.
+- Capture activity. The testbenches have no capture test, so the capture
+  figures read the functional window with the capture constraints. They are
+  not the power of capture cycles after a shift, and they are no upper bound
+  on it.
 - Dynamic drop. Only the static drop over each window is analysed.
 - Current density. Sign-off writes the current of every grid segment but
-  judges none. The largest segment current in the partition was 0.31 mA at
-  its peak and 0.40 mA in MBIST mode, on an M5 to M6 via at the north edge.
+  judges none. In run r13 the largest segment current in the partition was
+  0.31 mA at its peak and 0.40 mA in MBIST mode, on an M5 to M6 via at the
+  north edge; it was not read again in run r14.
   No electromigration check has been run.

@@ -231,3 +231,23 @@ core (macros and taps aside).
      - 0
      - 39,717
      - 5,643.9
+   * - `r14 <r14_release_1_2.rst>`_
+     - partition
+     - fresh clone of 2aa83bf, SIGNOFF PASS
+     - sign-off +93.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 20,058
+     - 2,729.2
+   * - `r14 <r14_release_1_2.rst>`_
+     - top
+     - the same clone at 931966c, top rebuilt, SIGNOFF PASS
+     - sign-off +53.8
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 39,055
+     - 5,605.6
