@@ -103,8 +103,9 @@ written.
 The own tests passed: the reset check (1,389 checks), MBIST from the TAP on
 the final netlists (36 macros, done between 2,529 and 2,679 cycles), the
 stuck-mask MBIST (2 cases), the SLVT share (0.1% and 3.6%), scan shift
-through 9 and 64 chains, the SRAM clock gates (69 of 69), flat timing (19 of
-19) and the clock report, which puts the network port registers between
+through 9 and 64 chains, the SRAM clock gates (69 of 69; ``make
+sram-gate-clocks`` 64 of 64, and ``make sram-gates-cases`` saw both checks
+fail on every bad input), flat timing (19 of 19) and the clock report, which puts the network port registers between
 -3.0 and +8.0 ps of their mean arrival at SS and -2.3 and +12.2 ps at FF
 (-4.6 and +24.2 ps at SS in run r13). Flat setup is now limited by the
 network response inputs; the ``noc_wr_data`` outputs no longer pass hold
