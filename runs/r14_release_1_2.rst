@@ -14,12 +14,13 @@ Commit ``2aa83bf`` was cloned into an empty folder with an empty
    signoff run signoff/blackcap_mdc.toml --release -j 6 --out build/release/blackcap_mdc
    make -k tests flat-timing clock-report THREADS=2
    make test-power-quad-capture test-power-top-mbist test-power-top-shift test-power-top-capture
-   make pin-order; make handoff THREADS=4
+   make pin-order; make handoff THREADS=4; make handoff-sdc-case
+   make sram-gate-clocks; make sram-gates-cases
 
 ``make signoff`` built both levels and signed off the partition. The top's
-recording run then failed sign-off slack: ``noc_rsp_data[229]`` missed hold at
-FF by 3.5 ps in every mode, 8.5 ps below what the routed ECO had timed at
-its 5 ps aim. The target was stopped there, the ECO's aim was raised to
+recording run then failed its slack check: ``noc_rsp_data[229]`` missed hold
+at FF by 3.5 ps in every mode, 8.5 ps below what the routed ECO had timed at
+its 5 ps aim. The target was stopped there, before the run's verdict, the ECO's aim was raised to
 10 ps (commit ``931966c``), and the clone was brought to that commit. That
 commit changes only the top's layout settings, so the partition's build,
 its recording run and its test-mode runs of MBIST and shift stood, and the
@@ -40,7 +41,7 @@ Verdicts
 
    SIGNOFF PASS mdc_quadrant: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mdc_quadrant: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels   (--release)
-   SIGNOFF FAIL blackcap_mdc   (first recording run, stopped: slack, hold at FF -3.5 ps)
+   blackcap_mdc, first recording run: stopped once its slack check had failed (hold at FF -3.5 ps)
    SIGNOFF PASS blackcap_mdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS blackcap_mdc: 30 passed; not applicable: lock, frozen, antenna, rebuilt   (--release)
 
