@@ -331,7 +331,9 @@ Not checked, or missed
   tracker is read and written in nearly every cycle of the window, so its
   gates save little, and it takes its supply from the one or two M5 pairs
   of each rail that cross its width. The grid over it was not changed in
-  this release.
+  this release. ``make power-targets`` in the clone read 8 runs and reported
+  this miss at the peak and in capture (2 misses), so ``make signoff`` ends
+  with status 1 although both sign-off runs pass.
 - The network inputs' hold cells did not fall (998 against 967). The cause
   is the hold check's derate between two registers' arrivals; clocking the
   input registers earlier was not reached by the tree builder.
