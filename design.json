@@ -26,6 +26,7 @@
     "rtl/top/reg_port_core.sv",
     "rtl/top/reg_port_fab.sv",
     "rtl/top/req_arb.sv",
+    "rtl/top/revision_tie.sv",
     "rtl/top/rsp_steer.sv",
     "rtl/top/store_stage.sv",
     "rtl/top/tap_ctrl.sv",

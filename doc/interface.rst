@@ -387,7 +387,7 @@ are acknowledged and ignored.
    * - 0x05
      - ID
      - R
-     - 0x4D444301
+     - 0x4D444301, with the revision in bits 31:28 (see ECO readiness)
    * - 0x06
      - LINK_STATUS
      - R, core
@@ -631,7 +631,8 @@ The TAP follows 1149.1 with a 4-bit instruction register. Capture-IR loads
      - data register
    * - IDCODE
      - 0b0001
-     - 32 bits, 0x4D444301 (shifted LSB first)
+     - 32 bits, 0x4D444301 (shifted LSB first), with the revision in
+       bits 31:28
    * - MBIST_RUN
      - 0b1000
      - 1-bit bypass. While this instruction is current, MBIST mode is on
@@ -685,3 +686,26 @@ length at both levels (about 250 flops each, none over 300). With ``test_mode`` 
 ``scan_en`` high, each chain shifts one bit per rising edge of its clocks. The
 TAP and the reset synchronizers are not on any chain. In functional use
 ``scan_out`` is not defined.
+
+ECO readiness
+-------------
+
+The revision field is bits 31:28 of IDCODE and of the ID register, which is
+the version field of 1149.1. Both read the same four bits. The other fields
+are fixed: part number 0xD444 in bits 27:12, manufacturer identity 0x180 in
+bits 11:1, and bit 0 at 1. This release has revision 0x4, so both read
+0x4D444301.
+
+Each revision bit is driven by one of a pair of tie cells, a tie-high and a
+tie-low that stand within 5 um of each other. Both cells of every pair are
+kept in each netlist and layout. A metal-only change steps the revision by
+moving a bit from one cell of its pair to the other, without any change to
+the base layers, so silicon with such a change reads a revision other than
+0x4.
+
+The top also contains groups of spare cells for metal-only changes. They have
+no effect on any port. The spare flops are clocked by ``core_clk`` and sit on
+the top's scan chains with their data input tied low. They have no reset. In
+functional and MBIST mode they load 0 at every ``core_clk`` edge, in shift
+mode they shift with their chain, and in capture mode they load 0. The spare
+gates have their inputs tied low and their outputs unconnected.

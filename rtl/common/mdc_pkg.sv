@@ -5,6 +5,10 @@ package mdc_pkg;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h4D44_4301;
 
+  // Revision field of IDCODE and the ID register (1149.1 version field)
+  localparam int REVISION_LSB = 28;
+  localparam int REVISION_BITS = 4;
+
   // Decoded descriptor
   typedef struct packed {
     logic [39:0] mem_addr;

@@ -518,6 +518,17 @@ module blackcap_mdc
     .bist1_rd_data  (stage1_bist_rd_data)
   );
 
+  // Revision field, one tie pair a bit
+  logic [REVISION_BITS-1:0] revision;
+
+  for (genvar index = 0; index < REVISION_BITS; index++) begin : g_revision
+    revision_tie #(
+      .VALUE (IDCODE_VALUE[REVISION_LSB + index])
+    ) u_tie (
+      .value (revision[index])
+    );
+  end
+
   // Register port
   reg_port u_reg_port (
     .fab_clk         (fab_clk),
@@ -532,6 +543,7 @@ module blackcap_mdc
     .reg_rdata       (reg_rdata),
     .core_ready      (core_ready_fab),
     .mbist_active    (mbist_fab),
+    .revision        (revision),
     .push_valid      (push_valid),
     .push_ready      (push_ready),
     .push_desc       (push_desc),
@@ -588,6 +600,7 @@ module blackcap_mdc
     .jtag_tms    (jtag_tms),
     .jtag_tdi    (jtag_tdi),
     .jtag_tdo    (jtag_tdo),
+    .revision    (revision),
     .mbist_mode  (mbist_mode),
     .mbist_done  (mbist_done),
     .mbist_fail  (mbist_fail)

@@ -16,6 +16,7 @@ module reg_port
 
   input  logic        core_ready,
   input  logic        mbist_active,
+  input  logic [REVISION_BITS-1:0] revision,
 
   output logic        push_valid,
   input  logic        push_ready,
@@ -44,6 +45,7 @@ module reg_port
     .reg_rdata     (reg_rdata),
     .core_ready    (core_ready),
     .mbist_active  (mbist_active),
+    .revision      (revision),
     .request       (request),
     .request_write (request_write),
     .request_addr  (request_addr),

@@ -14,6 +14,7 @@ module reg_port_fab
 
   input  logic        core_ready,
   input  logic        mbist_active,
+  input  logic [REVISION_BITS-1:0] revision,
 
   output logic        request,
   output logic        request_write,
@@ -57,7 +58,7 @@ module reg_port_fab
     case (access_addr)
       ADDR_DESC0, ADDR_DESC1, ADDR_DESC2, ADDR_DESC3: local_data = desc_word[access_addr[1:0]];
       ADDR_STATUS: local_data = {30'd0, mbist_active, core_ready};
-      ADDR_ID: local_data = IDCODE_VALUE;
+      ADDR_ID: local_data = {revision, IDCODE_VALUE[REVISION_LSB-1:0]};
       default: begin
       end
     endcase

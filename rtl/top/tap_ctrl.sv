@@ -7,6 +7,7 @@ module tap_ctrl
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   output logic        jtag_tdo,
+  input  logic [REVISION_BITS-1:0] revision,
 
   output logic        mbist_mode,
   input  logic        mbist_done,
@@ -137,7 +138,7 @@ module tap_ctrl
   always_ff @(posedge jtag_tck) begin
     if (state == CAPTURE_DR) begin
       case (instruction)
-        INSTR_IDCODE: dr_shift <= {5'd0, IDCODE_VALUE};
+        INSTR_IDCODE: dr_shift <= {5'd0, revision, IDCODE_VALUE[REVISION_LSB-1:0]};
         INSTR_MBIST_STATUS: dr_shift <= {done_sync ? mbist_fail : 36'd0, done_sync};
         default: dr_shift <= '0;
       endcase
