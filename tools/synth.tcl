@@ -37,6 +37,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set gates [get_cells -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Keep both tie cells of each revision bit, the unloaded one too, so that a
+# metal-only change can step the revision
+set ties [get_cells -quiet {*u_tie.u_high *u_tie.u_low}]
+if {[llength $ties]} { set_dont_touch $ties }
+
 synthesize -effort medium -seed 0
 write_netlist $out/synth.v
 
