@@ -591,6 +591,93 @@ Without a limit the tree builder skews registers on purpose for setup at SS,
 and sign-off then found two registers of the port 76 ps (SS) and 74 ps (FF)
 after the mean.
 
+ECO readiness
+-------------
+
+A late change is most likely to land in the top's own units: the register
+port, the thread sequencer, both address generators, the tracker, the
+network port and the TAP. The top therefore carries spare cells and a
+revision field that metal alone can change. The partitions carry no spares,
+because their outline is set by the 46% utilization of the floorplan and the
+die goal of the limits.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are added after global placement. One group stands at the
+median place of each of the seven units' registers, and one more stands at
+the centroid of the top's cells in each 30 um square of the core that holds
+at least 60 of them, unless a unit's group lies within 18 um. The squares
+cover the spine, the west part of the channel and of the south margin, and
+the port buffers along the die's east and west edges. Every group has the
+same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 4
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
+     - 2 each
+   * - ``AO22x1`` (a multiplexer with a spare inverter, because the kit has
+       no MUX2), ``AOI22x1``, ``OAI22x1``
+     - 2 each
+   * - ``XOR2x1``, ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+   * - ``TIELOx1`` for the group's inputs, one for each 16 inputs
+     - 3
+
+The gates' inputs are tied low by the group's own tie cells and their
+outputs are left open. The spare ``TIEHIx1`` and ``TIELOx1`` give a changed
+circuit its constants. Gates and ties are marked dont_touch when they are
+created, and the flops once the clock tree is built, since a dont_touch flop
+stops the tree builder. Every repair therefore leaves the spares in place
+and at their size.
+
+The spare flops are clocked from the ``core_clk`` tree and stitched into the
+top's chains by place like every other flop, with their data input tied low.
+A spare flop that a change uses is then clocked and scanned already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - spare flops
+     - spare gates
+   * - reset
+     - not reset, load 0 at each ``core_clk`` edge
+     - constant
+   * - functional and MBIST
+     - load 0 at each ``core_clk`` edge (QN at 1)
+     - constant
+   * - scan shift
+     - shift with their chain
+     - constant
+   * - scan capture
+     - load 0
+     - constant
+
+``make spares-report`` measures the groups on the placed and routed top:
+their count, cells, area and mix, the distance from every top cell to its
+nearest group, and the connections (inputs on the group's ties, open
+outputs, flops on the clock and chain). It fails when a group lacks a cell
+or a spare is connected to logic.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of the revision field (IDCODE and ID bits 31:28) comes from a
+``revision_tie`` wrapper, which contains one ``TIEHIx1`` and one ``TIELOx1``
+and connects its output to the one that gives the bit's value. Synthesis
+keeps both cells (dont_touch), so the constant never reaches the logic. The
+layout stands the unused cell beside the used one and marks both cells and
+the bit's net dont_touch. A metal-only change moves the bit's net from one
+cell to the other. ``make revision-ties`` checks the final netlist and
+layout: both cells of each pair, the value that each bit reads, the TAP's and
+the register port's registers behind it, and at most 5 um between the cells.
+
 Budgets
 -------
 

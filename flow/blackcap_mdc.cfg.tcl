@@ -195,6 +195,39 @@ set place(density) 0.6
 set place(seed) 1
 set place(repair_timing) 1
 
+# Spare cells for metal-only changes: a group at the middle of each unit
+# that a late change is likely to touch, and one in each 30 um square of the
+# core that holds 60 of the top's cells or more, unless a unit's group
+# stands within 18 um. At 150 cells the port buffers along the die's east
+# and west edges lay up to 130 um from a group. The kit has no MUX2, so an AO22 with a spare
+# inverter stands in for one. The flops join the core_clk tree and the scan
+# chains with their data input tied.
+set spares(units) {u_reg_port u_thread_seq u_agu_load u_agu_store u_txn_tracker u_noc_port u_tap_ctrl}
+set spares(step) 30.0
+set spares(min_cells) 60
+set spares(unit_clearance) 18.0
+set spares(skip) TAPCELL*
+set spares(clock) core_clk
+set spares(mix) {
+    SDFHx1_ASAP7_75t_R 4
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 2
+    AO22x1_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 2
+    OAI22x1_ASAP7_75t_R 2
+    XOR2x1_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+    TIELOx1_ASAP7_75t_R 1
+}
+set spares(tie_cell) TIELOx1_ASAP7_75t_R
+set spares(tie_pin) L
+set spares(tie_loads) 16
+set spares(columns) 6
+set spares(pitch) 1.0
+set spares(revision_high) *u_tie.u_high
+
 # Scan stitch: 28 chains over the top's own flops on port bits 36 to 63, by
 # clock domain and then by place, with a lockup latch where a chain passes
 # from one clock to the next. The TAP and the reset synchronizers stay off

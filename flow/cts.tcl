@@ -177,6 +177,12 @@ estimate_parasitics -placement
 report_clock_trees $build/cts_tree.skew
 report_slack cts_tree
 
+# Keep the spare flops at their size from here on. Marked before the
+# tree, they would stop the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap
 repair_hold $timing(hold_margin)

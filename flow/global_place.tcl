@@ -57,6 +57,9 @@ dict for {key iterms} $bins {
 odb::dbNet_destroy $shared
 puts "result global_place: $ties scan tie cells"
 
+# Add the spare cells where the settings ask for them
+if {[info exists spares(mix)]} { source flow/spares.tcl }
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

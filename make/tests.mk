@@ -11,6 +11,7 @@ MBIST_STAGE ?= final
 
 .PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
 .PHONY: sram-gates sram-gates-cases sram-gate-clocks
+.PHONY: revision-ties revision-ties-case spares-report spares-case
 
 # Four-state reset check of the RTL
 reset-xcheck:
@@ -78,4 +79,38 @@ sram-gates-cases:
 	    echo "FAIL  sram-gate-clocks passed the patched constraints"; exit 1; \
 	else echo "pass  sram-gate-clocks failed on the patched constraints, as it must"; fi
 
-tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates
+# Tie cells of the revision field in the top's netlist, each bit's pair side
+# by side in the layout
+revision-ties:
+	python3 scripts/revision_ties.py --netlist $(BUILD)/top/$(NETLIST_STAGE).v \
+	    --def $(BUILD)/top/$(NETLIST_STAGE).def --max-distance 5.0
+
+# The same check on a netlist of RTL whose revision is a plain constant,
+# which synthesis folds into the logic: it must fail
+folded := $(BUILD)/folded
+folded.rtl = $(patsubst rtl/%,$(folded)/rtl/%,$(top.rtl))
+folded.blackboxes = $(top.blackboxes)
+folded.block_libs = $(top.block_libs)
+folded.block_lefs = $(top.block_lefs)
+folded.macros = $(top.macros)
+$(folded)/synth.v: tests/cases/revision_folded.patch $(top.rtl) $(top.block_libs) tools/synth.tcl
+	rm -rf $(folded) && mkdir -p $(folded) && cp -r rtl $(folded)/rtl
+	patch -s -p1 -d $(folded) < tests/cases/revision_folded.patch
+	$(call run-synth,folded,$(top.design))
+revision-ties-case: $(folded)/synth.v
+	if python3 scripts/revision_ties.py --netlist $<; then \
+	    echo "FAIL  revision-ties passed a netlist with the revision folded"; exit 1; \
+	else echo "pass  revision-ties failed on the folded netlist, as it must"; fi
+
+# Spare groups of the placed top: mix, ties, clock and chain pins, area and
+# the largest distance from a top cell to a group
+spares.options = --lefs "$(CELL_LEFS)" --def $(BUILD)/top/$(NETLIST_STAGE).def --netlist $(BUILD)/top/$(NETLIST_STAGE).v
+spares-report:
+	python3 scripts/spares_report.py $(spares.options)
+spares-case:
+	if python3 scripts/spares_report.py $(spares.options) --edit tests/cases/spares_repaired.edit; then \
+	    echo "FAIL  spares-report passed a netlist with a spare removed and one taken"; exit 1; \
+	else echo "pass  spares-report failed on the edited netlist, as it must"; fi
+
+tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates \
+    revision-ties spares-report
