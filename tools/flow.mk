@@ -62,6 +62,9 @@ laypnr -threads $(THREADS) -no_splash -exit $(call layout-script,$(1),$(3)) \
 grep -E "^(stage|result)" $(BUILD)/$(1)/$(3)$(4).log || true
 endef
 
+# A test script that reads a level's database
+run-database-script = laypnr -threads $(THREADS) -no_splash -exit $(1)
+
 # Floorplan checks on a placed database
 define run-check
 FLOW_LEVEL=$(1) FLOW_DESIGN=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_CHECK_DB=$(3) \
