@@ -12,6 +12,8 @@ MBIST_STAGE ?= final
 .PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
 .PHONY: sram-gates sram-gates-cases sram-gate-clocks
 .PHONY: revision-ties revision-ties-case spares-report spares-case
+.PHONY: eco-review eco-review-cases eco-review-database eco-review-database-case
+.PHONY: eco-base-compare eco-base-compare-case
 
 # Four-state reset check of the RTL
 reset-xcheck:
@@ -111,6 +113,54 @@ spares-case:
 	if python3 scripts/spares_report.py $(spares.options) --edit tests/cases/spares_repaired.edit; then \
 	    echo "FAIL  spares-report passed a netlist with a spare removed and one taken"; exit 1; \
 	else echo "pass  spares-report failed on the edited netlist, as it must"; fi
+
+# Spare cells and revision field of the top: netlist, layout and a bench of
+# reset, MBIST, TAP, register port and scan on the gate netlist
+ECO_CHAINS ?= flow/chains/$(top.design).chains
+eco-review.options = --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
+    --netlist $(BUILD)/top/$(NETLIST_STAGE).v --quad-netlist $(BUILD)/quad/$(NETLIST_STAGE).v \
+    --def $(BUILD)/top/$(NETLIST_STAGE).def --chains $(ECO_CHAINS) --out $(TESTS_OUT)/eco_review
+eco-review:
+	$(test-env) python3 tests/eco_review/run.py $(eco-review.options) $(if $(ECO_CASE),--edit $(ECO_CASE))
+
+# Each edited netlist or layout must end every check that its file names as
+# the file says. Every case runs even when one fails.
+eco-review-cases:
+	status=0; for case in $(sort $(wildcard tests/cases/eco_*.edit)); do \
+	    echo "eco-review case $$case"; \
+	    $(test-env) python3 tests/eco_review/run.py $(eco-review.options) --edit $$case || status=1; \
+	done; test $$status = 0
+
+# Marks, places and power of the spare and revision cells in the top's
+# database, at TT from its extracted routes
+eco-database.env = ECO_DB=$(BUILD)/top/$(NETLIST_STAGE).odb ECO_SPEF=$(BUILD)/top/$(NETLIST_STAGE)_TT.spef \
+    ECO_LIBS="$(call corner-libs,TT) $(call macro-libs,top) $(views)/mdc_quadrant_TT.lib"
+eco-database.case = tests/cases/spares_db_unmarked.edit
+eco-review-database:
+	mkdir -p $(TESTS_OUT)/eco_review
+	$(eco-database.env) $(call run-database-script,tests/eco_review/spares_db.tcl) \
+	    > $(TESTS_OUT)/eco_review/database.log 2>&1
+	python3 tests/eco_review/database.py $(TESTS_OUT)/eco_review/database.log
+eco-review-database-case:
+	mkdir -p $(TESTS_OUT)/eco_review
+	ECO_DB=$(BUILD)/top/$(NETLIST_STAGE).odb ECO_UNMARK="$$(sed -n 's/^unmark //p' $(eco-database.case))" \
+	    $(call run-database-script,tests/eco_review/spares_db.tcl) > $(TESTS_OUT)/eco_review/database_case.log 2>&1
+	python3 tests/eco_review/database.py $(TESTS_OUT)/eco_review/database_case.log --edit $(eco-database.case)
+
+# Spare and revision cells of this build against a kept base, such as the
+# release database that a metal-only change starts from
+ECO_BASE ?= $(BUILD)/base
+eco-base-compare:
+	python3 tests/eco_review/compare.py --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
+	    --reference-netlist $(ECO_BASE)/$(NETLIST_STAGE).v --reference-def $(ECO_BASE)/$(NETLIST_STAGE).def \
+	    --netlist $(BUILD)/top/$(NETLIST_STAGE).v --def $(BUILD)/top/$(NETLIST_STAGE).def
+eco-base-compare-case:
+	if python3 tests/eco_review/compare.py --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
+	    --reference-netlist $(BUILD)/top/$(NETLIST_STAGE).v --reference-def $(BUILD)/top/$(NETLIST_STAGE).def \
+	    --netlist $(BUILD)/top/$(NETLIST_STAGE).v --def $(BUILD)/top/$(NETLIST_STAGE).def \
+	    --edit tests/cases/eco_revision_pair_apart.edit; then \
+	    echo "FAIL  eco-base-compare passed a build with a revision tie moved"; exit 1; \
+	else echo "pass  eco-base-compare failed on a build with a revision tie moved, as it must"; fi
 
 tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates \
     revision-ties spares-report
