@@ -374,3 +374,157 @@ design specification and the plan of the change.
      - sign-off ``equiv`` and ``rtl``, ``make sram-gates`` (each macro clock
        pin behind one gate whose enable is the macro's enable), the bench
        figures above
+
+Findings on the spares and the revision field
+---------------------------------------------
+
+These findings come from a review of the top's spare groups and revision
+field that read only *Blackcap-MDC interface*, sections ECO readiness, Test
+access port and MBIST, Scan and Resets, and *Blackcap-MDC design
+specification*, section ECO readiness. Every claim was then tried on the
+final top netlist and layout and on a gate-level bench of that netlist. The
+findings marked open are weaknesses of the base, and the fix column gives the
+change that would close them. The others record what was tried and what the
+run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The cells of revision bit 0 stand 6.11 um apart (centres), against
+       the 5 um that the interface specification allows.
+       ``g_revision[0].u_tie.u_high`` is at (141.642, 28.080) and
+       ``u_low`` at (139.374, 33.750). Bits 1 to 3 measure 0.91, 2.15 and
+       4.39 um. The distance was already 6.11 um after detailed placement,
+       and a build of the last commit (see E3) gave 4.72 um, so the distance
+       follows the placement and nothing holds it.
+     - medium
+     - Open. Place the two cells of each pair side by side as one unit and
+       fix them before global placement, so that no later step can part
+       them.
+     - ``make eco-review`` (``revision-distance``), ``make revision-ties``,
+       cases ``eco_revision_pair_apart`` (must fail) and
+       ``eco_revision_pair_beside`` (must pass)
+   * - E2
+     - Three spare flops are ``SDFHx2_ASAP7_75t_R`` in the final netlist:
+       ``spare_7_sdfhx1_3``, ``spare_9_sdfhx1_0`` and
+       ``spare_10_sdfhx1_0``. They are ``SDFHx1`` in the stitched netlist and
+       ``SDFHx2`` from detailed placement on, whose timing repair resized
+       8,026 cells (1,917 up). The flops are marked dont_touch only at the
+       clock tree step, so the claim that every repair leaves the spares at
+       their size does not hold, and groups 7, 9 and 10 lack one flop of the
+       mix.
+     - low
+     - Open. Keep the spare flops from being resized in the placement
+       repair too, for example by marking them dont_touch when they are
+       created and lifting the mark only for the clock tree step.
+     - ``make eco-review`` (``spare-mix``), ``make spares-report``, case
+       ``eco_spare_resized``
+   * - E3
+     - The base cannot be rebuilt from the committed files. A fresh clone
+       of the last commit, built from synthesis to detailed placement, gives
+       a synthesized netlist equal byte for byte to the base's and the same
+       704 spare and revision cells with the same drivers on their inputs,
+       but 703 of them stand elsewhere, by up to 4.19 um. Two such builds
+       gave the same DEF byte for byte, so the layout steps that made the
+       base differed from the committed ones. The committed chain file also
+       predates the spares: it lists 264 flops on each top chain and no
+       spare flop, while the netlist has 267 or 268 and 116 spare flops, and
+       the scan shift test fails all 28 top chains with it.
+     - high
+     - Open. Commit the flow settings and the chain file with the layout
+       that is released, and keep the released database with the commit that
+       made it, since a metal-only change must start from exactly that
+       layout.
+     - ``tests/eco_review/compare.py`` on the base and a rebuild after
+       detailed placement, ``make eco-base-compare`` and its case, ``make
+       eco-review`` (``chain-claim`` with the committed chain file)
+   * - E4
+     - The spare and revision cells have the status PLACED, not FIXED, in
+       the final database, and 143 of the 704 moved by up to 1.45 um between
+       detailed placement and the final layout. Their dont_touch keeps
+       their size and connections but not their place, so an incremental
+       placement in a later change could move them and alter the base
+       layers.
+     - low
+     - Open. Fix the spare and revision cells in the released database
+       before any change is made on it.
+     - ``make eco-review-database`` (``fixed-places``), ``make
+       eco-base-compare``
+   * - E5
+     - The spare flops are clocked in every mode. In the bench each of the
+       116 ``CLK`` pins saw every ``core_clk`` edge in reset (41 edges),
+       functional use (400), MBIST mode (3,000) and after scan (100), while
+       no ``QN`` changed. At TT, without vectors, the 116 flops take
+       0.202 mW (0.193 mW internal), which is 0.36% of the top's own
+       55.35 mW in the same run.
+     - low
+     - None needed. A gated spare clock would cost one more change for
+       every flop that a change uses.
+     - ``make eco-review`` (``*-clocked``, ``*-hold-zero``), ``make
+       eco-review-database``
+   * - E6
+     - The spare flops have no reset, so all 116 are unknown from power-up
+       until the first ``core_clk`` edge. With every reset low and
+       ``core_clk`` running they load 0 at the first edge. Their outputs
+       reach only scan inputs of other flops and ``scan_out``, so no port
+       or functional register depends on them.
+     - none
+     - None needed.
+     - ``make eco-review`` (``spare-fanout``, ``reset-*``), case
+       ``eco_spare_used``
+   * - E7
+     - Scan shift and capture were tried with the spares on the chains. All
+       28 top chains gave their input back after the length traced in the
+       netlist, every spare flop took its scan input at each of 300 shift
+       edges and took both values, and the chain file written by the build
+       matched the stitching. Before the capture edge 61 of the 116 spare
+       flops held a 1. After it all 116 held 0, and each 0 came out of
+       ``scan_out`` at the cycle and polarity that its place predicts.
+     - none
+     - None needed.
+     - ``make eco-review`` (``scan-flush``, ``shift-*``, ``capture-*``,
+       ``scan-capture-out``), ``make scan-shift-top``, cases
+       ``eco_spare_scan_enable``, ``eco_spare_d_high`` and
+       ``eco_spare_off_chain``
+   * - E8
+     - The revision was read under scan and through the TAP. ID and IDCODE
+       read 0x4D444301 after reset, IDCODE after MBIST mode and during scan
+       shift, and both after scan. Each bit is driven by its tie alone and
+       reaches only D pins, of four TAP capture flops that are on no chain
+       and of four register port flops that are. Capture therefore observes
+       the field, and scan cannot drive it. Note that a bit taken from the
+       ``scan_en`` tree reads 1 during shift, so a reading in shift alone
+       cannot tell it from a tie-high. The readings in functional use do.
+     - none
+     - None needed.
+     - ``make eco-review`` (``revision-ties``, ``id-*``, ``idcode-*``),
+       case ``eco_revision_logic``
+   * - E9
+     - A metal-only step of the revision was tried on the netlist. Moving
+       the loads of each bit to the other cell of its pair changes 11 pin
+       connections and no cell, and ID and IDCODE then read 0xBD444301 in
+       every mode. The wiring of such a change in the layout was not tried.
+       The unused output of each pair is a net of one pin without
+       dont_touch.
+     - none
+     - None needed.
+     - case ``eco_revision_step`` (must pass)
+   * - E10
+     - The connections of every spare pin were traced. Every gate input and
+       flop data input is on one of its group's three ``TIELOx1`` cells, with
+       at most 16 inputs on each. No gate or spare tie output has a load in
+       the netlist or the layout. Each flop is clocked from ``core_clk``
+       through 6 to 8 tree cells and takes ``scan_en`` on SE. All 704 cells
+       and the four used revision nets are dont_touch.
+     - none
+     - None needed.
+     - ``make eco-review`` (``spare-*``), ``make eco-review-database``
+       (``dont-touch``), cases ``eco_spare_clock``, ``eco_spare_used`` and
+       ``spares_db_unmarked``
