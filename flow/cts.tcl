@@ -70,6 +70,13 @@ puts "result cts: [llength $hung] pins taken off the clock nets before the tree"
 # skews registers on purpose for setup at SS.
 set skew_limit {}
 if {[info exists cts(max_skew)]} { set skew_limit [list -max_skew $cts(max_skew)] }
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) {*}$skew_limit
 
 # Find the leaf nets of a clock's register tree. They are searched below the
@@ -177,11 +184,8 @@ estimate_parasitics -placement
 report_clock_trees $build/cts_tree.skew
 report_slack cts_tree
 
-# Keep the spare flops at their size from here on. Marked before the
-# tree, they would stop the tree builder.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
+# Keep the spare flops at their size again
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $timing(setup_margin) -skip_pin_swap

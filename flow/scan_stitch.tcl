@@ -288,6 +288,12 @@ foreach record $records {
 }
 close $out
 
+# Keep the spare flops at their size, now that they are on the chains.
+# Upsized for the next flop's scan input, three came out as SDFHx2.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
+
 # Buffer the scan enable, now that it reaches every chained flop
 estimate_parasitics -placement
 repair_design -case_ports
