@@ -46,7 +46,8 @@ previous.finish := detail_route
 inputs.synth = $($(1).rtl) $(wildcard constraints/$($(1).design)/*.sdc) \
     tools/synth.tcl tools/flow.mk $($(1).block_libs) $($(1).block_lefs)
 inputs.layout = flow/$(2).tcl flow/common.tcl flow/$($(1).design).cfg.tcl tools/flow.mk \
-    $(wildcard constraints/$($(1).design)/*.sdc) $($(1).block_libs) $($(1).block_lefs)
+    $(wildcard constraints/$($(1).design)/*.sdc) $($(1).block_libs) $($(1).block_lefs) $(sourced.$(2))
+sourced.global_place := flow/spares.tcl
 inputs.floorplan = $(call inputs.layout,$(1),floorplan) $(BUILD)/$(1)/synth.v
 inputs.abstract = $(call inputs.layout,$(1),abstract) $(BUILD)/$(1)/finish.odb
 inputs = $(if $(filter synth floorplan abstract,$(2)),$(call inputs.$(2),$(1)), \
@@ -165,6 +166,9 @@ corner.route_eco := FF
 $(eval $(call layout-rules,top,route_eco))
 $(eval $(call layout-rules,top,slew_eco))
 $(BUILD)/top/finish.stamp: $(BUILD)/top/slew_eco.odb
+
+# The routed ECOs extract the top through OpenROAD, from these two scripts
+$(foreach stage,route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: flow/open_parasitics.tcl flow/open_extraction.tcl))
 
 # The top's stages also read the wrapper that runs them
 $(foreach stage,$(layout.stages) route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))

@@ -1,6 +1,7 @@
 # Routed ECO: hold at FF on extracted wires
 
 source flow/common.tcl
+source flow/open_parasitics.tcl
 
 # Time every mode at FF alone, as sign-off does, with the constraints read
 # after the extraction. The port budgets count from the mean clock arrival,
@@ -10,7 +11,7 @@ set ::clock_tree_built 1
 read_libraries
 read_db $build/detail_route.odb
 apply_routing_layers
-read_routed_parasitics
+read_open_parasitics
 read_constraints $timing(modes) {} routed
 
 # Read the constraints again now that the scenes have the parasitics. At
@@ -22,39 +23,72 @@ report_slack_summary route_eco_first min
 report_checks -path_delay min -group_path_count 20 -format end > $build/route_eco_first.hold
 
 # Delay each input whose path misses the hold margin, and each other path
-# that misses hold, by buffers beside the pin of its register or partition,
-# one more in each pass
+# that misses hold, beside the pin of its register or partition. Each pass
+# takes the hold cell whose delay covers the need, or swaps the one placed
+# before for a slower one, and adds a cell only where the slowest falls short.
 set block [ord::get_db_block]
 set before [snapshot_instances]
 set_global_routing_layer_adjustment $route(layers) $route(adjustment)
 global_route -start_incremental
-set buffer_cell [get_lib_cells */$route(eco_hold_buffer)]
+set ::hold_delays $route(eco_hold_cells)
+proc hold_cell_for {need} {
+    foreach {cell delay} $::hold_delays {
+        if {$delay >= $need} { return $cell }
+    }
+    return [lindex $::hold_delays end-1]
+}
+unset_dont_use $cells(hold_cells)
 set added 0
+set swapped 0
 for {set pass 0} {$pass < $route(eco_hold_passes)} {incr pass} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $route(eco_hold_margin)] {
         set start [get_property $path startpoint]
-        if {![get_property $start is_port] && [get_property $path slack] >= 0.0} continue
-        dict set ends [get_full_name [get_property $path endpoint]] 1
+        set slack [get_property $path slack]
+        if {[get_property $start is_port]} {
+            set need [expr {$route(eco_hold_margin) - $slack}]
+        } elseif {$slack < 0.0} {
+            set need [expr {-$slack}]
+        } else continue
+        dict set ends [get_full_name [get_property $path endpoint]] $need
     }
     if {![dict size $ends]} break
-    foreach name [dict keys $ends] {
+    dict for {name need} $ends {
         set pin [get_pins $name]
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+
+        # Swap a hold cell that drives this pin alone for a slower one
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[$iterm getNet] getITermCount] == 2
+            && [string match eco_hold_* [[$driver getInst] getName]]} {
+            set held [$driver getInst]
+            set master [[$held getMaster] getName]
+            set total [expr {$need + [dict get $::hold_delays $master]}]
+            set cell [hold_cell_for $total]
+            if {$cell ne $master && [dict get $::hold_delays $cell] >= $total} {
+                replace_cell [$held getName] [get_lib_cells */$cell]
+                incr swapped
+                continue
+            }
+        }
+
         lassign [$iterm getAvgXY] found x y
         if {!$found} { lassign [$inst getLocation] x y }
-        insert_buffer -load_pins $pin -buffer_cell $buffer_cell -location [list [microns $x] [microns $y]] \
+        insert_buffer -load_pins $pin -buffer_cell [get_lib_cells */[hold_cell_for $need]] \
+            -location [list [microns $x] [microns $y]] \
             -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
         incr added
     }
     puts "result route_eco: pass $pass, [dict size $ends] paths under the hold margin"
 }
-puts "result route_eco: $added hold buffers"
+set_dont_use $cells(hold_cells)
+puts "result route_eco: $swapped hold cells swapped for slower ones"
+puts "result route_eco: $added hold cells"
 route_eco_changes $before
 
-read_routed_parasitics
+read_open_parasitics
 read_constraints_again $timing(modes)
 report_slack_summary route_eco min
 save_stage
