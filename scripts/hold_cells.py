@@ -133,9 +133,12 @@ def main():
         say(f"error: no LEF for {', '.join(sorted(unknown))}")
         return 1
 
+    # The kit's hold cells (HB1xp67 to HB4xp67) are buffers too. Left out,
+    # the second cell of a chain was traced to the first and counted as
+    # internal, and the first served "logic".
     def is_buffer(name):
         master = instances[name][0]
-        return master.startswith("BUF") and "A" in instances[name][1] and "Y" in instances[name][1]
+        return master.startswith(("BUF", "HB")) and "A" in instances[name][1] and "Y" in instances[name][1]
 
     # Walk up through buffers to the port or cell that drives a net
     def source(net):
