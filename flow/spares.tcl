@@ -109,11 +109,13 @@ foreach group $groups {
         }
     }
 
-    # Tie the inputs, a few loads a tie cell
+    # Tie the inputs, a few loads a tie cell. The net takes a name of its
+    # own, because a net named as its tie cell stops the netlist reader of
+    # sign-off (a cell and a signal of the same name).
     set tie_master [$db findMaster $spares(tie_cell)]
     for {set first 0} {$first < [llength $inputs]} {incr first $spares(tie_loads)} {
         set name ${prefix}_tie_[expr {$first / $spares(tie_loads)}]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set tie [odb::dbInst_create $block $tie_master $name]
         [$tie findITerm $spares(tie_pin)] connect $net
         $tie setLocation [expr {$x - [ord::microns_to_dbu $spares(pitch)]}] [expr {$y + ($first / $spares(tie_loads)) * $row_height}]
