@@ -11,6 +11,8 @@ include tools/flow.mk
 include make/checks.mk
 include make/tests.mk
 include make/power.mk
+include make/eco.mk
+include tools/eco.mk
 
 quad.design := mdc_quadrant
 top.design := blackcap_mdc
