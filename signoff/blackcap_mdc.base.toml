@@ -4,10 +4,15 @@
 design = "design.json"
 patience = 4
 
+# The routed layout's folder, which a run of a metal-only ECO sets to the
+# ECO's own (make eco-signoff)
+[vars]
+layout = "build/top"
+
 [files]
 synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
