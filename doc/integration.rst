@@ -510,3 +510,55 @@ kit. ``make handoff-sdc-case`` reads the bad input
 ``/opt/signoff/sdc.tcl``, in the same way and fails on it
 (``tests/README.rst``).
 
+
+Metal-only changes
+------------------
+
+A late fix of the top can be made in metal alone, on the masks above the
+base layers, when it needs no more than the top's spare cells and the tie
+pairs of the revision field (*Blackcap-MDC interface*, section ECO
+readiness). Such a change is written as a change list of reconnections and
+is applied by ``make eco`` to a copy of the routed top. Every cell keeps its
+master, place and orientation, fill included, and only the nets that the
+list touches are routed again. The router may move the wires of nearby nets
+to make room, so any metal layer from M2 to M7 can differ from the base. The
+layout is then judged by sign-off's frozen check against the base DEF, with
+the base layers, the pins, the pin order and the outline held. A change
+that steps the revision field moves one bit from its tie-low to its tie-high
+cell or back, so silicon with the change reads a revision other than 0x4 in
+IDCODE and in the ID register.
+
+A metal-only change leaves the top's outline, pins and blockages as they
+were, so you keep these views of the base:
+
+* the abstract ``blackcap_mdc/blackcap_mdc.lef``, whose obstructions cover
+  every occupied layer over the whole block;
+* the pin order ``pins/blackcap_mdc.pins``;
+* the partition's views, since the partitions are not changed;
+* the constraints, which name only ports and registers of the base.
+
+It replaces the views that follow the connections and the wires. Take all
+of these from the changed layout, never from the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - why it changes
+   * - ``final.v``
+     - the changed pins of spare cells and revision ties
+   * - ``final.def``, ``final.odb``
+     - the new routes, and the neighbours that the router moved
+   * - ``final.gds``
+     - the wires and vias of the changed and the moved nets
+   * - ``final_SS.spef``, ``final_TT.spef``, ``final_FF.spef``
+     - the wires of the changed and the moved nets
+   * - ``blackcap_mdc_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the written
+       constraints in ``sdc/``
+     - timing on the new netlist and parasitics
+
+The scan chains keep their order. A spare flop that takes over part of a
+register's fan-out stays at its place in its chain, so the chain file stays
+valid, and its ``QN`` drives both the next flop of the chain and the moved
+loads. The scan patterns must be generated again, because a spare flop in
+use no longer captures 0.
