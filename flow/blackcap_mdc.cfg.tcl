@@ -7,6 +7,10 @@ set cells(dont_use) {
     DFFHQx4_* DFFHQNx* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL* ICG*
 }
 
+# Hold cells, freed for hold repair alone. An HB4xp67 gives about 37 ps at
+# FF in 0.10 um2, where plain buffers took two or three BUFx2 of 15 ps each.
+set cells(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Floorplan: the four partitions two each side of the spine
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
@@ -159,6 +163,14 @@ set power(connects) {
     {M7 M8 {}}
     {M8 M9 0.114}
 }
+# The tracker SRAM draws nearly full power in every cycle of the peak window
+# and its 8.36 um took its supply from one or two M5 pairs of each rail
+# (2.07% on VSS, run r14). It gets M5 and M6 pairs of its own every 2.7 um,
+# with an M5 pair across the middle of its pins, where sign-off feeds them.
+set power(instance_grids) {
+    {tracker u_txn_tracker.u_entries.u_macro {{M5 0.12 0.072 2.7 1.384} {M6 0.288 0.096 2.7 1.35}}
+        {{M4 M5 {}} {M5 M6 {}} {M6 M7 0.078}}}
+}
 set power(macro_grids) {
     {blocks mdc_quadrant M6 M7 0.078}
     {sram fake.* M4 M5 {}}
@@ -258,7 +270,14 @@ set scan(chain_file) flow/chains/blackcap_mdc.chains
 set timing(modes) {func mbist capture shift}
 set timing(corners) {SS FF}
 set timing(hold_margin) 10.0
-set timing(setup_margin) 0.0
+# Keep setup slack at SS that hold repair may not spend. With the hold cells
+# freed and no such margin, an HB4xp67 on a 5.5 fF SRAM address net took
+# 175 ps at SS and left the path 8 ps over setup.
+set timing(hold_setup_margin) 30.0
+# Repair setup 15 ps past the limit. On the routed top sign-off read logic
+# paths 15 ps better than the flow's own timing, and a margin of 0 left
+# sign-off at +26 ps against the +40 ps target.
+set timing(setup_margin) 15.0
 
 # Leave the network inputs' hold to the routed ECO. Repaired at the clock
 # tree and at global route on estimated wires, they took four to six buffers
@@ -307,13 +326,19 @@ set route(slew_margin) 10
 # Mend slews, then hold at the input ports, on the extracted wires of the
 # detailed routes, in stages of their own before finish
 set route(eco) 1
-set route(eco_hold_buffer) BUFx2_ASAP7_75t_R
-# Aim 10 ps over hold at the input ports, timed at FF alone on the
-# extracted routes. A BUFx2 adds 12 to 13 ps there and costs 25 to 31 ps of
-# setup at SS. At 12 ps the ECO gave most inputs a buffer more than hold
-# needs. At 5 ps sign-off found noc_rsp_data[229] 3.5 ps short of hold at FF
-# (run r14), 8.5 ps below the ECO's own figure.
-set route(eco_hold_margin) 10.0
+# Hold cells of the routed ECO, each with its delay in ps at FF from the
+# kit's tables (10 ps input slew, 0.72 fF load), slowest last
+set route(eco_hold_cells) {
+    HB1xp67_ASAP7_75t_R 14
+    HB2xp67_ASAP7_75t_R 21
+    HB3xp67_ASAP7_75t_R 29
+    HB4xp67_ASAP7_75t_R 37
+}
+# Aim 4 ps over hold at the input ports, timed at FF alone on the routes as
+# sign-off extracts them. On the router's own extraction the ECO's figure
+# lay up to 17 ps above sign-off's (8.5 ps on noc_rsp_data[229] in run
+# r14), because it timed the long core_clk nets of the tree early.
+set route(eco_hold_margin) 4.0
 set route(eco_hold_passes) 8
 # Setup slack that the routed ECO aims for at SS by sizes and thresholds
 set route(eco_setup_margin) 5.0

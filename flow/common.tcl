@@ -84,9 +84,11 @@ proc read_routed_parasitics {} {
 # and with the options that a stage's wrapper adds
 if {![info exists ::hold_repair_options]} { set ::hold_repair_options {} }
 proc repair_hold {margin} {
-    global cells
+    global cells timing
+    set options $::hold_repair_options
+    if {[info exists timing(hold_setup_margin)]} { lappend options -setup_margin $timing(hold_setup_margin) }
     if {[info exists cells(hold_cells)]} { unset_dont_use $cells(hold_cells) }
-    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    repair_timing -hold -hold_margin $margin {*}$options
     if {[info exists cells(hold_cells)]} { set_dont_use $cells(hold_cells) }
 }
 

@@ -45,6 +45,27 @@ foreach connect $power(connects) {
     }
 }
 
+# Give the named macros straps of their own over them and their halo,
+# joined down to their pins and up to the core's straps
+if {[info exists power(instance_grids)]} {
+    foreach grid $power(instance_grids) {
+        lassign $grid name instance straps connects
+        define_pdn_grid -name $name -voltage_domains CORE -macro -instances $instance -halo $power(macro_halo)
+        foreach strap $straps {
+            lassign $strap layer width spacing pitch offset
+            add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr $offset]
+        }
+        foreach connect $connects {
+            lassign $connect lower upper cut_pitch
+            if {$cut_pitch eq ""} {
+                add_pdn_connect -grid $name -layers [list $lower $upper]
+            } else {
+                add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
+            }
+        }
+    }
+}
+
 # Join each kind of macro to the straps that pass over it
 foreach grid $power(macro_grids) {
     lassign $grid name masters lower upper cut_pitch
