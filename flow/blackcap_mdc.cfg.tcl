@@ -317,6 +317,14 @@ set cts(muxes) {}
 # two network port registers 76 ps after their mean clock arrival, and the
 # hold repair had paid for that with up to six buffers an input.
 set cts(max_skew) 40.0
+# Registers of the network inputs, whose hold budgets count from the mean
+# arrival, moved to an earlier leaf net within 30 um when their clock comes
+# over 8 ps after the mean (at most six more loads on a leaf)
+set cts(balance) {u_noc_port.rsp_*/CLK u_noc_port.*credit*/CLK}
+set cts(balance_clock) core_clk
+set cts(balance_limit) 8.0
+set cts(balance_radius) 30.0
+set cts(balance_loads) 6
 
 # Routing
 set route(adjustment) 0.10

@@ -184,6 +184,73 @@ estimate_parasitics -placement
 report_clock_trees $build/cts_tree.skew
 report_slack cts_tree
 
+# Move each late register on the port paths that the settings name to the
+# nearest leaf net whose driver gives it an arrival nearer the mean. Their
+# hold budgets count from the mean arrival, so in one build 36 network input
+# registers on a late branch needed up to 50 ps of hold cells at FF, which
+# took the setup of those inputs at SS down to +5 ps.
+if {[info exists cts(balance)]} {
+    proc clock_arrival {pin} {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+    }
+    set sum 0.0
+    set registers {}
+    foreach pin [all_registers -rise_clock $cts(balance_clock) -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+        if {[get_property $pin arrival_min_rise] > [get_property $pin arrival_max_rise]} continue
+        set sum [expr {$sum + [clock_arrival $pin]}]
+        lappend registers $pin
+    }
+    set mean [expr {$sum / [llength $registers]}]
+
+    # Find the leaf nets, with their driver's place and output arrival
+    set candidates {}
+    foreach net $leaves($cts(balance_clock)) {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        dict set candidates [$net getName] [list $net $x $y [clock_arrival $output] 0]
+    }
+
+    set radius [ord::microns_to_dbu $cts(balance_radius)]
+    set moved 0
+    foreach pin $registers {
+        set name [get_full_name $pin]
+        set matched 0
+        foreach pattern $cts(balance) { if {[string match $pattern $name]} { set matched 1 } }
+        if {!$matched} continue
+        set late [expr {[clock_arrival $pin] - $mean}]
+        if {$late <= $cts(balance_limit)} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_offset $late
+        dict for {leaf entry} $candidates {
+            lassign $entry net leaf_x leaf_y arrival added
+            if {$net eq [$iterm getNet] || $added >= $cts(balance_loads)} continue
+            set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$gap > $radius} continue
+            # About 0.1 ps a micron of leaf wire
+            set offset [expr {$arrival + 0.1 * [microns $gap] - $mean}]
+            if {abs($offset) < abs($best_offset)} {
+                set best $leaf
+                set best_offset $offset
+            }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect [lindex [dict get $candidates $best] 0]
+        dict set candidates $best [lreplace [dict get $candidates $best] 4 4 [expr {[lindex [dict get $candidates $best] 4] + 1}]]
+        incr moved
+        puts [format "result cts: %s from %.1f ps after the mean to %s, about %.1f ps" $name $late $best $best_offset]
+    }
+    puts "result cts: $moved late port registers moved to earlier leaf nets"
+    estimate_parasitics -placement
+}
+
 # Keep the spare flops at their size again
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
