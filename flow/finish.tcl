@@ -18,6 +18,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Fix the spare cells in place, so that no placement on this base can move
+# them. A later metal-only change starts from exactly these places.
+if {[info exists spares(mix)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+}
+
 # Write the final database, DEF and netlist before extraction, which drops
 # the router's patches
 write_db $build/final.odb
