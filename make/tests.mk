@@ -163,4 +163,4 @@ eco-base-compare-case:
 	else echo "pass  eco-base-compare failed on a build with a revision tie moved, as it must"; fi
 
 tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates \
-    revision-ties spares-report
+    revision-ties spares-report eco-review eco-review-database
