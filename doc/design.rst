@@ -580,6 +580,11 @@ the pitch of the partitions' M6 supply pins, with a VDD strap over the middle
 of each partition. A partition's current enters the top's grid at the middle
 of each of its supply pins, and with M7 every 10.8 um that point lay 2.9 um of
 M6 from a strap, which took 9 mV. The spine has M5 and M6 straps every 5.4 um.
+The tracker SRAM, which is read and written in nearly every cycle of the
+peak, has M5 and M6 pairs of its own every 2.7 um, with an M5 pair across the
+middle of its M4 supply stripes, where the drop analysis feeds the macro.
+With only the spine's straps, one or two M5 pairs of each rail crossed its
+8.36 um and its VSS drop was 2.07% at the peak.
 
 Clock trees
 ~~~~~~~~~~~
@@ -590,6 +595,17 @@ clock arrival at every corner, because the port budgets count from that mean.
 Without a limit the tree builder skews registers on purpose for setup at SS,
 and sign-off then found two registers of the port 76 ps (SS) and 74 ps (FF)
 after the mean.
+
+The limit still lets a branch of the tree come late. The network input
+registers take their hold budget from the mean arrival, so each ps that a
+register is clocked after the mean needs a ps of hold cells, which cost two
+to three times as much setup at SS. After the tree is built, each network
+input register clocked more than 8 ps after the mean is moved to the nearest
+leaf net within 30 um whose driver gives it an arrival nearer the mean, with
+at most six more loads on a leaf. In one build 36 registers of one branch lay
+10 to 34 ps after the mean at FF. A tree built again on that placement with
+the step moved 15 registers, from 15 to 27 ps after the mean to within
+2.2 ps of it for 13 of them.
 
 ECO readiness
 -------------
@@ -609,8 +625,10 @@ median place of each of the seven units' registers, and one more stands at
 the centroid of the top's cells in each 30 um square of the core that holds
 at least 60 of them, unless a unit's group lies within 18 um. The squares
 cover the spine, the west part of the channel and of the south margin, and
-the port buffers along the die's east and west edges. Every group has the
-same mix:
+the port buffers along the die's east and west edges. The top has 29 groups,
+696 cells (95.1 um2), which is 1.9% of its 36,698 own cells, and no top cell
+lies more than 54.3 um from a group (a port buffer at the north-west corner;
+53.9 um for any other cell). Every group has the same mix:
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +636,7 @@ same mix:
    * - cells
      - count
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
-     - 4
+     - 2
    * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
      - 2 each
    * - ``AO22x1`` (a multiplexer with a spare inverter, because the kit has
@@ -632,9 +650,10 @@ same mix:
 The gates' inputs are tied low by the group's own tie cells and their
 outputs are left open. The spare ``TIEHIx1`` and ``TIELOx1`` give a changed
 circuit its constants. Gates and ties are marked dont_touch when they are
-created, and the flops once the clock tree is built, since a dont_touch flop
-stops the tree builder. Every repair therefore leaves the spares in place
-and at their size.
+created, and the flops once the scan stitch has joined them. The flops are
+freed only while the clock tree is built, since a dont_touch flop stops the
+tree builder. Every repair therefore leaves the spares at their size, and the
+final layout fixes every spare cell in place.
 
 The spare flops are clocked from the ``core_clk`` tree and stitched into the
 top's chains by place like every other flop, with their data input tied low.
@@ -673,7 +692,9 @@ Each bit of the revision field (IDCODE and ID bits 31:28) comes from a
 and connects its output to the one that gives the bit's value. Synthesis
 keeps both cells (dont_touch), so the constant never reaches the logic. The
 layout stands the unused cell beside the used one and marks both cells and
-the bit's net dont_touch. A metal-only change moves the bit's net from one
+the bit's net dont_touch. Legalization can part them, so after detailed
+placement the unused cell is placed against the used one again and both are
+fixed there (0.16 um apart). A metal-only change moves the bit's net from one
 cell to the other. ``make revision-ties`` checks the final netlist and
 layout: both cells of each pair, the value that each bit reads, the TAP's and
 the register port's registers behind it, and at most 5 um between the cells.
