@@ -382,10 +382,11 @@ These findings come from a review of the top's spare groups and revision
 field that read only *Blackcap-MDC interface*, sections ECO readiness, Test
 access port and MBIST, Scan and Resets, and *Blackcap-MDC design
 specification*, section ECO readiness. Every claim was then tried on the
-final top netlist and layout and on a gate-level bench of that netlist. The
-findings marked open are weaknesses of the base, and the fix column gives the
-change that would close them. The others record what was tried and what the
-run showed.
+final top netlist and layout and on a gate-level bench of that netlist.
+Findings E1 to E4 were found on the first build of release 1.3 and are fixed
+in the released top, whose rerun of ``make eco-review`` and ``make
+eco-review-database`` passed. The finding marked open is left for a later
+release. The others record what was tried and what the run showed.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +406,9 @@ run showed.
        and a build of the last commit (see E3) gave 4.72 um, so the distance
        follows the placement and nothing holds it.
      - medium
-     - Open. Place the two cells of each pair side by side as one unit and
-       fix them before global placement, so that no later step can part
-       them.
+     - After detailed placement the unused cell of each pair is placed
+       against the used one again and both are fixed there. The released
+       top has every pair 0.16 um apart (run r15).
      - ``make eco-review`` (``revision-distance``), ``make revision-ties``,
        cases ``eco_revision_pair_apart`` (must fail) and
        ``eco_revision_pair_beside`` (must pass)
@@ -421,9 +422,9 @@ run showed.
        their size does not hold, and groups 7, 9 and 10 lack one flop of the
        mix.
      - low
-     - Open. Keep the spare flops from being resized in the placement
-       repair too, for example by marking them dont_touch when they are
-       created and lifting the mark only for the clock tree step.
+     - The spare flops are marked dont_touch once the scan stitch has
+       joined them and freed only for the clock tree builder. The released
+       top has every group's mix (run r15).
      - ``make eco-review`` (``spare-mix``), ``make spares-report``, case
        ``eco_spare_resized``
    * - E3
@@ -438,10 +439,10 @@ run showed.
        spare flop, while the netlist has 267 or 268 and 116 spare flops, and
        the scan shift test fails all 28 top chains with it.
      - high
-     - Open. Commit the flow settings and the chain file with the layout
-       that is released, and keep the released database with the commit that
-       made it, since a metal-only change must start from exactly that
-       layout.
+     - The release is built in a fresh clone of one commit, the chain file
+       is committed with it, and the run record gives the SHA-256 of the
+       released ``final.def`` and ``final.gds``, which a metal-only change
+       compares with its base (run r15).
      - ``tests/eco_review/compare.py`` on the base and a rebuild after
        detailed placement, ``make eco-base-compare`` and its case, ``make
        eco-review`` (``chain-claim`` with the committed chain file)
@@ -453,8 +454,9 @@ run showed.
        placement in a later change could move them and alter the base
        layers.
      - low
-     - Open. Fix the spare and revision cells in the released database
-       before any change is made on it.
+     - The final layout fixes every spare cell, and the revision pairs are
+       fixed after detailed placement. The ECO stage also fails when any cell
+       has moved (run r15).
      - ``make eco-review-database`` (``fixed-places``), ``make
        eco-base-compare``
    * - E5
@@ -528,3 +530,13 @@ run showed.
      - ``make eco-review`` (``spare-*``), ``make eco-review-database``
        (``dont-touch``), cases ``eco_spare_clock``, ``eco_spare_used`` and
        ``spares_db_unmarked``
+   * - E11
+     - STATUS bit 1 (MBIST mode active) can never be read as 1 over the
+       register port, because every port refuses transfers while MBIST mode
+       is on. In the bench the register port gave no acknowledge in 400
+       ``fab_clk`` cycles of MBIST mode. The bit is readable only before
+       and after the test, when it is 0.
+     - low
+     - Open. The interface specification should say that MBIST mode is
+       observed through the TAP (``MBIST_STATUS``), not through STATUS.
+     - ``make eco-review`` (``mbist-active``)

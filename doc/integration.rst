@@ -517,8 +517,22 @@ Metal-only changes
 A late fix of the top can be made in metal alone, on the masks above the
 base layers, when it needs no more than the top's spare cells and the tie
 pairs of the revision field (*Blackcap-MDC interface*, section ECO
-readiness). Such a change is written as a change list of reconnections and
-is applied by ``make eco`` to a copy of the routed top. Every cell keeps its
+readiness). The top has 29 spare groups of 22 cells, each with two scan flops
+and the gates and ties that *Blackcap-MDC design specification*, section ECO
+readiness, lists. Seven stand beside the register port, the thread
+sequencer, both address generators, the tracker, the network port and the
+TAP, and the others along the spine, the channel and the south margin, and
+at the port buffers of the die's east and west edges. No top cell lies more
+than 54.4 um from a group. ``make spares-report`` prints each group's
+place, and the cells of group N are named ``spare_N_<cell>_<k>``, with
+their input ties ``spare_N_tie_<k>``. The revision field's ties are
+``g_revision[K].u_tie.u_high`` and ``u_low`` for bit 28 + K, each pair side
+by side. To step the revision, move the bit's loads from the tie that drives
+it to the other one of its pair (``swap K`` in a change list), which routes
+the bit's nets again and changes no cell.
+
+Such a change is written as a change list of reconnections and is applied
+by ``make eco`` to a copy of the routed top. Every cell keeps its
 master, place and orientation, fill included, and only the nets that the
 list touches are routed again. The router may move the wires of nearby nets
 to make room, so any metal layer from M2 to M7 can differ from the base. The
@@ -556,6 +570,23 @@ of these from the changed layout, never from the base:
    * - ``blackcap_mdc_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the written
        constraints in ``sdc/``
      - timing on the new netlist and parasitics
+
+The stage holds every cell. It reads the base's ``final.odb``, checks the
+whole list before it edits anything (a name that matches nothing, or a pin
+that is neither a spare's nor a revision tie's, fails the run with one line
+for each fault), makes the connections, routes only the changed nets
+incrementally, fails if any cell moved or changed master or the fill
+differs from the base, and writes ``final.odb``, ``final.def``, ``final.v``
+and the SPEF of each corner into its own folder, whose DEF the target merges
+into ``final.gds``. ``make eco-signoff`` then runs sign-off's frozen check
+and the timing checks on that folder against the base::
+
+    make eco ECO_BASE=build/top ECO_LIST=changes.eco ECO_BUILD=build/eco/fix THREADS=4
+    make eco-signoff ECO_BASE=build/top ECO_LIST=changes.eco ECO_BUILD=build/eco/fix
+
+The base must be the released layout, not a rebuild: the run record of the
+release gives the SHA-256 of its ``final.def`` and ``final.gds``, which you
+compare with the base before the first change.
 
 The scan chains keep their order. A spare flop that takes over part of a
 register's fan-out stays at its place in its chain, so the chain file stays

@@ -111,6 +111,22 @@ met one or two M5 straps, which left 0.758% of drop at the SRAMs in run r04.
      - 5.4
      - first strap centred 0.513 um inside the core, outside the
        partitions
+   * - top, over the tracker SRAM and its 2 um halo
+     - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - in place of the spine's M5, a pair across the middle of the SRAM's
+       supply stripes (VSS 0.096 um west of it, VDD as far east)
+   * - top, over the tracker SRAM and its 2 um halo
+     - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 2.7
+     - in place of the spine's M6, joined to the M5 pairs below and the M7
+       straps above
    * - top
      - M7
      - vertical
@@ -377,13 +393,18 @@ At the peak the top's drop at the partitions' pins is at most 1.49% on VDD
 (``u_quad1``) and 1.75% on VSS (``u_quad2``), so a cell inside a partition
 sees at most 1.66% and 1.90%.
 
-The top's worst node at the peak is the tracker SRAM at the north end of the
-spine, with 13.10 mV on VDD and 14.51 mV on VSS (1.87% and 2.07%), within the
-2.1% limit but over the 1.90% target of release 1.2. Its drop is local: the
-tracker is read and written in nearly every cycle of the window, so its gates
-save little, and it takes its supply through its M4 stripes from the one or
-two M5 pairs of each rail that cross its 8.36 um width. The partitions'
-pins, the next nodes, lie at 10.41 and 12.28 mV.
+In release 1.2 the top's worst node at the peak was the tracker SRAM at the
+north end of the spine, with 13.10 mV on VDD and 14.51 mV on VSS (1.87% and
+2.07%, run r14). The tracker is read and written in nearly every cycle of
+the window, so its gates save little, and it took its supply through its M4
+stripes from the one or two M5 pairs of each rail that crossed its 8.36 um
+width, up to 2.9 um of M4 from where sign-off feeds each stripe. It now has
+M5 and M6 pairs of its own every 2.7 um (see Supply and grid), and in run r15
+its drop is 10.00 mV and 10.04 mV (1.43% on each rail). The top's worst
+nodes at the peak are again the partitions' pins, 1.49% on VDD (``u_quad1``)
+and 1.75% on VSS (``u_quad2``), which meets the 1.90% target of release
+1.3. The top's power at the peak is 258.11 mW, with its 638 spare cells and
+1,042 hold cells (run r15).
 
 SRAM clock gating
 -----------------
@@ -664,7 +685,7 @@ one that the report gives for the instance's supply terminal. Partition
 locations are in the partition's own frame (R0), top locations in the
 die's.
 
-.. list-table:: Worst nodes, run r14
+.. list-table:: Worst nodes, run r14 unless stated
    :header-rows: 1
 
    * - level and mode
@@ -683,6 +704,10 @@ die's.
      - VDD, VSS
      - ``u_txn_tracker.u_entries.u_macro``
      - 13.10 mV (1.87%), 14.51 mV (2.07%)
+   * - top, functional peak, run r15
+     - VDD, VSS
+     - ``u_quad1`` pins, ``u_quad2`` pins
+     - 1.49%, 1.75% (tracker SRAM 1.43% on each rail)
    * - top, MBIST
      - VDD
      - ``u_quad1`` pins

@@ -84,27 +84,28 @@ polarity above. Its ports lie on the die edge beside the partition.
      - clocks along the chain
      - lockup latches
      - inverted at out
-   * - 0 to 19
-     - 36 to 55
-     - 264
+   * - 0 to 21
+     - 36 to 57
+     - 266
      - ``core_clk``
      - 0
      - no
-   * - 20 to 25
-     - 56 to 61
-     - 263
+   * - 22 to 25
+     - 58 to 61
+     - 265
      - ``core_clk``
      - 0
      - yes
    * - 26, 27
      - 62, 63
-     - 263
-     - ``core_clk`` (49 flops), ``fab_clk`` (164), ``core_clk`` (50)
+     - 265
+     - ``core_clk`` (50 flops), ``fab_clk`` (164), ``core_clk`` (51)
      - 2
      - yes
 
-The 28 top chains hold 7,384 flops, so the die has 16,484 chained flops
-in 64 chains. Bits 36 to 49 take the south edge of the spine and bits 50 to
+The 28 top chains hold 7,442 flops, the 58 spare flops among them, so the
+die has 16,542 chained flops in 64 chains. The spare flops are stitched by
+place like every other flop, with their data input tied low. Bits 36 to 49 take the south edge of the spine and bits 50 to
 63 the north edge. The floorplan checks (``make check-quad`` and ``make
 check-top``) hold each chain of both levels within 5% of the longest one
 and at 300 flops or fewer.
@@ -564,6 +565,22 @@ Results go to ``build/tests/`` and ``build/flat/``.
    * - ``make flat-timing``, ``make clock-report``
      - the routed top timed flat in all modes with the partition in each
        copy, and the clock insertion delay and skew by level
+   * - ``make spares-report``
+     - the top's spare groups in the final netlist and DEF: each group's
+       mix, its inputs on its own tie cells, open outputs, the flops' clock,
+       scan input and enable, the area, and the distance from every top cell
+       to its nearest group
+   * - ``make revision-ties``
+     - both tie cells of each revision bit in the final netlist, the value
+       they give, the TAP and register port registers that each bit reaches,
+       and at most 5 um between the cells of a pair in the DEF
+   * - ``make eco-review``, ``make eco-review-database``
+     - the spares and the revision field against the documents: a
+       gate-level bench of the final top through reset, functional use,
+       MBIST, TAP reads, scan shift and capture that watches every spare
+       flop and reads ID and IDCODE, the connections of every spare pin,
+       and in the final database the spares' dont_touch, fixed places and
+       power
 
 Results
 -------
@@ -660,8 +677,13 @@ project and its build and looks for the script's failure line.
 What is not covered
 -------------------
 
-- No ATPG is run. There is no pattern set, no stuck-at or transition fault
-  coverage figure, and no capture is simulated. Capture is only timed.
+- No ATPG is run. There is no pattern set and no stuck-at or transition
+  fault coverage figure. The only capture simulated is that of
+  ``make eco-review``, which watches the spare flops. Capture is otherwise
+  only timed.
+- The spare gates are not tested by scan, since their outputs are open.
+  The spare flops capture 0 in every pattern, and a flop that a metal-only
+  change puts to use needs new patterns.
 - The scan shift and MBIST simulations use zero-delay cell models. Shift
   timing at 100 MHz rests on static timing alone.
 - The TAP, the synchronizers listed under Scan chains and the SRAM arrays
