@@ -636,7 +636,7 @@ lies more than 54.4 um from a group (a port buffer on the north edge;
    * - cells
      - count
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
-     - 2
+     - 1
    * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
      - 2 each
    * - ``AO22x1`` (a multiplexer with a spare inverter, because the kit has

@@ -213,9 +213,9 @@ set place(repair_timing) 1
 # stands within 18 um. At 150 cells the port buffers along the die's east
 # and west edges lay up to 130 um from a group. The kit has no MUX2, so an AO22 with a spare
 # inverter stands in for one. The flops join the core_clk tree and the scan
-# chains with their data input tied. Two a group keep the top's 28 chains at
-# 266 flops at most, within 5% of the partition's 253; with four they came
-# to 268.
+# chains with their data input tied. One a group keeps the top's 28 chains
+# at 265 flops at most, within 5% of the partition's chains of 252; with two
+# they came to 266 and with four to 268.
 set spares(units) {u_reg_port u_thread_seq u_agu_load u_agu_store u_txn_tracker u_noc_port u_tap_ctrl}
 set spares(step) 30.0
 set spares(min_cells) 60
@@ -223,7 +223,7 @@ set spares(unit_clearance) 18.0
 set spares(skip) TAPCELL*
 set spares(clock) core_clk
 set spares(mix) {
-    SDFHx1_ASAP7_75t_R 2
+    SDFHx1_ASAP7_75t_R 1
     NAND2x1_ASAP7_75t_R 2
     NOR2x1_ASAP7_75t_R 2
     INVx1_ASAP7_75t_R 2

@@ -7,7 +7,7 @@ from collections import Counter, defaultdict
 from design import base_cell, is_buffer, is_flop, is_inverter, is_latch, is_scan_flop, plain, trace_back
 
 GROUP_MIX = {
-    "SDFHx1": 2, "NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "BUFx2": 2, "AO22x1": 2, "AOI22x1": 2,
+    "SDFHx1": 1, "NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "BUFx2": 2, "AO22x1": 2, "AOI22x1": 2,
     "OAI22x1": 2, "XOR2x1": 1, "TIEHIx1": 1, "TIELOx1": 1 + 3,
 }
 INPUT_TIES = 3
