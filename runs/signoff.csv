@@ -20,19 +20,19 @@ blackcap_mdc,bench_peak_wr_valid_fraction,1
 blackcap_mdc,bench_read_beats_per_cycle,1
 blackcap_mdc,bench_response_beats_per_cycle,0.997
 blackcap_mdc,bench_write_beats_per_cycle,1
-blackcap_mdc,cell_area_um2,5458.61
+blackcap_mdc,cell_area_um2,5504.01
 blackcap_mdc,core_area_um2,69201.1
 blackcap_mdc,die_area_um2,70394.7
 blackcap_mdc,excepted_endpoints,8976
 blackcap_mdc,exceptions,29
-blackcap_mdc,hold_slack_ns,0.004766
+blackcap_mdc,hold_slack_ns,0.004624
 blackcap_mdc,max_delays_ns,33.437
 blackcap_mdc,period_ns,0.937
-blackcap_mdc,power_mw,258.112
-blackcap_mdc,setup_slack_ns,0.040022
+blackcap_mdc,power_mw,258.177
+blackcap_mdc,setup_slack_ns,0.045014
 blackcap_mdc,synth_cells,29282
-blackcap_mdc,timed_endpoints,70809
-blackcap_mdc,wire_length_um,498393
+blackcap_mdc,timed_endpoints,70693
+blackcap_mdc,wire_length_um,497493
 mdc_quadrant,bench_fab_rd_per_fab_cycle,1
 mdc_quadrant,bench_fab_wr_per_fab_cycle,1
 mdc_quadrant,bench_ld_beats_per_core_cycle,1
