@@ -84,27 +84,27 @@ polarity above. Its ports lie on the die edge beside the partition.
      - clocks along the chain
      - lockup latches
      - inverted at out
-   * - 0 to 21
-     - 36 to 57
-     - 266
+   * - 0 to 20
+     - 36 to 56
+     - 265
+     - ``core_clk``
+     - 0
+     - yes
+   * - 21 to 25
+     - 57 to 61
+     - 264
      - ``core_clk``
      - 0
      - no
-   * - 22 to 25
-     - 58 to 61
-     - 265
-     - ``core_clk``
-     - 0
-     - yes
    * - 26, 27
      - 62, 63
-     - 265
-     - ``core_clk`` (50 flops), ``fab_clk`` (164), ``core_clk`` (51)
+     - 264
+     - ``core_clk`` (50 flops), ``fab_clk`` (164), ``core_clk`` (50)
      - 2
-     - yes
+     - no
 
-The 28 top chains hold 7,442 flops, the 58 spare flops among them, so the
-die has 16,542 chained flops in 64 chains. The spare flops are stitched by
+The 28 top chains hold 7,413 flops, the 29 spare flops among them, so the
+die has 16,513 chained flops in 64 chains. The spare flops are stitched by
 place like every other flop, with their data input tied low. Bits 36 to 49 take the south edge of the spine and bits 50 to
 63 the north edge. The floorplan checks (``make check-quad`` and ``make
 check-top``) hold each chain of both levels within 5% of the longest one
@@ -595,7 +595,7 @@ Each figure is given once, in this table, with the run that produced it.
      - run
    * - scan shift through all 64 chains of the final netlists
      - each chain shifts with its length and polarity
-     - r13 (``make tests``)
+     - r15 (``make tests``)
    * - MBIST from the TAP on the final netlists
      - done set and all 36 fail bits 0; done read at a capture 2,679
        ``core_clk`` cycles after Update-IR of MBIST_RUN and not at 2,529
@@ -610,17 +610,28 @@ Each figure is given once, in this table, with the run that produced it.
      - r13 (``make mbist-mask``)
    * - four-state reset check
      - 1,389 checks passed, 0 failed
-     - r13 (``make reset-xcheck``)
+     - r15 (``make reset-xcheck``)
    * - SLVT share of the final netlists
-     - 0.0% (partition, 5 cells), 3.8% (top)
-     - r13 (``make vt-share``)
+     - 0.1% (partition, 11 cells), 4.5% (top)
+     - r15 (``make vt-share``)
    * - slack in the shift, capture and MBIST modes
      - passed at SS and FF in all four modes at both levels (84 items at
        the top)
      - r13 (sign-off slack)
    * - flat timing across both levels, all modes
-     - setup +19.0 ps (SS), hold +10.4 ps (FF)
-     - r13 (``make flat-timing``)
+     - setup +27.0 ps (SS), hold +6.7 ps (FF)
+     - r15 (``make flat-timing``)
+   * - spare groups of the final top
+     - 29 groups of the one mix, inputs on their ties, outputs open, flops
+       on ``core_clk`` and the chains; 609 cells, 63.4 um2
+     - r15 (``make spares-report``)
+   * - revision ties of the final top
+     - 4 of 4 bits, value 0x4, pairs 0.16 um apart
+     - r15 (``make revision-ties``)
+   * - review of the spares and the revision field
+     - 31 of 31 checks on the netlist, the layout and the gate-level bench,
+       and 2 of 2 in the database
+     - r15 (``make eco-review``, ``make eco-review-database``)
    * - mutants caught, partition
      - 28 of 30 over all modules, 20 of 20 in control logic, with the
        extra bench; 26 of 30 and 20 of 20 by the release bench alone
@@ -673,6 +684,37 @@ project and its build and looks for the script's failure line.
    * - ``make clock-report``
      - ``jtag_tck`` defined on a port that clocks nothing
      - a clock without sinks
+
+These bad inputs are run by make targets of their own, outside sign-off,
+and each was seen to fail in run r15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - the script reports
+   * - ``make revision-ties-case``
+     - the RTL with the revision as a plain constant
+       (``tests/cases/revision_folded.patch``), synthesized
+     - 0 of 4 bits pass
+   * - ``make spares-case``
+     - a spare removed and a spare input taken by logic
+       (``tests/cases/spares_repaired.edit``)
+     - 2 problems
+   * - ``make eco-review-cases``
+     - ten edits of the final top (``tests/cases/eco_*.edit``): a revision
+       bit driven by logic or its pair parted, a spare flop clocked from
+       ``fab_clk``, off its chain, with its enable tied or its data input
+       high, a spare resized or used, and a revision step that must pass
+     - each edit fails exactly the checks that its file names
+   * - ``make eco-review-database-case``
+     - dont_touch cleared on a spare gate and a revision tie
+     - the dont-touch check fails
+   * - ``make eco-case``
+     - a change list with an unknown cell, an unknown net and a logic pin
+       moved onto a net that no spare drives
+     - one line for each of the three faults, and nothing written
 
 What is not covered
 -------------------
