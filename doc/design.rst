@@ -626,9 +626,9 @@ the centroid of the top's cells in each 30 um square of the core that holds
 at least 60 of them, unless a unit's group lies within 18 um. The squares
 cover the spine, the west part of the channel and of the south margin, and
 the port buffers along the die's east and west edges. The top has 29 groups,
-638 cells (74.0 um2), which is 1.7% of its 36,864 own cells, and no top cell
-lies more than 54.4 um from a group (a port buffer on the north edge;
-51.9 um for any other cell). Every group has the same mix:
+609 cells (63.4 um2), which is 1.6% of its 37,103 own cells, and no top cell
+lies more than 54.7 um from a group (a port buffer on the north edge;
+41.3 um for any other cell). Every group has the same mix:
 
 .. list-table::
    :header-rows: 1

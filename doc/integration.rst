@@ -517,13 +517,13 @@ Metal-only changes
 A late fix of the top can be made in metal alone, on the masks above the
 base layers, when it needs no more than the top's spare cells and the tie
 pairs of the revision field (*Blackcap-MDC interface*, section ECO
-readiness). The top has 29 spare groups of 22 cells, each with two scan flops
+readiness). The top has 29 spare groups of 21 cells, each with one scan flop
 and the gates and ties that *Blackcap-MDC design specification*, section ECO
 readiness, lists. Seven stand beside the register port, the thread
 sequencer, both address generators, the tracker, the network port and the
 TAP, and the others along the spine, the channel and the south margin, and
 at the port buffers of the die's east and west edges. No top cell lies more
-than 54.4 um from a group. ``make spares-report`` prints each group's
+than 54.7 um from a group. ``make spares-report`` prints each group's
 place, and the cells of group N are named ``spare_N_<cell>_<k>``, with
 their input ties ``spare_N_tie_<k>``. The revision field's ties are
 ``g_revision[K].u_tie.u_high`` and ``u_low`` for bit 28 + K, each pair side

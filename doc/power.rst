@@ -400,11 +400,11 @@ the window, so its gates save little, and it took its supply through its M4
 stripes from the one or two M5 pairs of each rail that crossed its 8.36 um
 width, up to 2.9 um of M4 from where sign-off feeds each stripe. It now has
 M5 and M6 pairs of its own every 2.7 um (see Supply and grid), and in run r15
-its drop is 10.00 mV and 10.04 mV (1.43% on each rail). The top's worst
+its drop is 10.01 mV and 10.03 mV (1.43% on each rail). The top's worst
 nodes at the peak are again the partitions' pins, 1.49% on VDD (``u_quad1``)
 and 1.75% on VSS (``u_quad2``), which meets the 1.90% target of release
-1.3. The top's power at the peak is 258.11 mW, with its 638 spare cells and
-1,042 hold cells (run r15).
+1.3. The top's power at the peak is 258.18 mW, with its 609 spare cells and
+645 hold cells (run r15).
 
 SRAM clock gating
 -----------------
