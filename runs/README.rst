@@ -251,3 +251,23 @@ core (macros and taps aside).
      - 0
      - 39,055
      - 5,605.6
+   * - `r15 <r15_release_1_3.rst>`_
+     - partition
+     - fresh clone of a1ead88, SIGNOFF PASS (recording and release runs)
+     - sign-off +93.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 20,058
+     - 2,729.2
+   * - `r15 <r15_release_1_3.rst>`_
+     - top
+     - the same clone, SIGNOFF PASS (recording and release runs)
+     - sign-off +45.0
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 37,712
+     - 5,504.0
