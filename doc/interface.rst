@@ -387,13 +387,15 @@ are acknowledged and ignored.
    * - 0x05
      - ID
      - R
-     - 0x4D444301, with the revision in bits 31:28 (see ECO readiness)
+     - 0x5D444301, with the revision in bits 31:28 (see ECO readiness)
    * - 0x06
      - LINK_STATUS
-     - R, core
+     - RW, core
      - bit 0 is set when a response arrives for a tag that is not in
-       flight and stays set until a core reset. Bits 15:8 hold the reads in
-       flight
+       flight. It stays set until a write with bit 0 at 1 clears it, or
+       until a core reset (``core_rst_n``, ``noc_rst_n`` or MBIST mode).
+       Bits 15:8 hold the reads in flight. A write with bit 0 at 0 changes
+       nothing, and the other bits of a write are ignored
    * - 0x10 + t
      - THREAD_STATUS t
      - R, core
@@ -407,14 +409,27 @@ comes between the two, the write is acknowledged after the reset and its
 descriptor is discarded with the rest of the queue, so THREAD_STATUS counts it
 neither pending nor complete.
 
-Registers marked *core* are read from the core domain, and so is a DESC3
-write. These accesses are acknowledged only while the core is ready, which
-takes some fab_clk cycles for each access, and they wait while the core is in
-reset or MBIST mode. The other registers are acknowledged two fab_clk edges
-after ``reg_req`` is sampled high. The port ignores ``reg_req`` at the edge
-that ends the cycle in which ``reg_ack`` is high, so a registered master can
-lower it there. A ``reg_req`` that is still high at the next edge starts the
+A LINK_STATUS write submits nothing and leaves DESC0 to DESC3 as they are.
+Unlike a DESC3 write, it never waits for room in a thread queue.
+
+Registers marked *core* are read from the core domain, and a DESC3 write and
+a LINK_STATUS write are core accesses too. These accesses are acknowledged
+only while the core is ready, which takes some fab_clk cycles for each
+access, and they wait while the core is in reset or MBIST mode. The other
+registers are acknowledged two fab_clk edges after ``reg_req`` is sampled
+high. The port ignores ``reg_req`` at the edge that ends the cycle in which
+``reg_ack`` is high, so a registered master can lower it there. A ``reg_req`` that is still high at the next edge starts the
 next access.
+
+A core access reaches the core domain as a request that passes a two-flop
+synchronizer clocked by ``core_clk``. The core serves it in the core_clk cycle
+after the second edge that samples the request high, and the next edge (the
+third) raises the core's acknowledge, which then returns to the fabric side
+through a two-flop synchronizer clocked by ``fab_clk``. A LINK_STATUS write
+with bit 0 at 1 clears bit 0 at the core_clk edge that raises the core's
+acknowledge, so bit 0 is already 0 when ``reg_ack`` is seen, and a LINK_STATUS
+read issued after ``reg_ack`` returns bit 0 at 0 unless a new error has set it
+since.
 
 Network link
 ------------
@@ -562,6 +577,10 @@ Where requests meet
      - loads stop issuing until a response frees a tag
    * - response for a tag not in flight
      - dropped, its credit returned, LINK_STATUS bit 0 set
+   * - a response for a tag not in flight sets LINK_STATUS bit 0 in the
+       same core_clk cycle as a LINK_STATUS write clears it
+     - bit 0 ends set, so no error is lost. The write is acknowledged as
+       usual
    * - MBIST entered with traffic in flight
      - as a core and fabric reset (below)
 
@@ -596,7 +615,8 @@ Resets
      - the register port's access in progress (no ``reg_ack`` is given for
        it) and the fabric ports' reads in progress (their data is not
        returned). A DESC3 write in progress is either queued once or not at
-       all. DESC0 to DESC3 are cleared to 0
+       all, and a LINK_STATUS write in progress may or may not clear bit 0.
+       DESC0 to DESC3 are cleared to 0
      - the core goes on with every queued descriptor
      - ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` rise within 6 fab_clk
        cycles after ``fab_rst_n`` rises, and a ``reg_req`` is sampled from
@@ -631,7 +651,7 @@ The TAP follows 1149.1 with a 4-bit instruction register. Capture-IR loads
      - data register
    * - IDCODE
      - 0b0001
-     - 32 bits, 0x4D444301 (shifted LSB first), with the revision in
+     - 32 bits, 0x5D444301 (shifted LSB first), with the revision in
        bits 31:28
    * - MBIST_RUN
      - 0b1000
@@ -693,15 +713,30 @@ ECO readiness
 The revision field is bits 31:28 of IDCODE and of the ID register, which is
 the version field of 1149.1. Both read the same four bits. The other fields
 are fixed: part number 0xD444 in bits 27:12, manufacturer identity 0x180 in
-bits 11:1, and bit 0 at 1. This release has revision 0x4, so both read
-0x4D444301.
+bits 11:1, and bit 0 at 1. This release has revision 0x5, so both read
+0x5D444301.
 
 Each revision bit is driven by one of a pair of tie cells, a tie-high and a
 tie-low that stand within 5 um of each other. Both cells of every pair are
 kept in each netlist and layout. A metal-only change steps the revision by
 moving a bit from one cell of its pair to the other, without any change to
 the base layers, so silicon with such a change reads a revision other than
-0x4.
+that of its base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - change
+   * - 0x4
+     - 1.3
+     - base layout
+   * - 0x5
+     - 1.4
+     - LINK_STATUS bit 0 is cleared by a write of 1. Made metal-only on the
+       release 1.3 top with spare cells. Revision bit 0 (IDCODE bit 28)
+       moves to its tie-high
 
 The top also contains groups of spare cells for metal-only changes. They have
 no effect on any port. The spare flops are clocked by ``core_clk`` and sit on
