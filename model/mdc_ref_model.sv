@@ -8,6 +8,15 @@ package mdc_ref_model;
   localparam int BASELINE = -1;
   localparam int UNKNOWN = -2;
 
+  // ID register and IDCODE
+  localparam bit [31:0] ID_REGISTER_VALUE = 32'h5D44_4301;
+  localparam int REVISION = int'(ID_REGISTER_VALUE[31:28]);
+
+  // How a link error set stands to a LINK_STATUS write.
+  // LINK_SET_UNORDERED is for a set that the bench cannot place before or in
+  // the clear's core_clk cycle, so either value of bit 0 is allowed after it.
+  typedef enum {LINK_SET_NONE, LINK_SET_SAME_CYCLE, LINK_SET_UNORDERED} link_set_t;
+
   // One allowed value of a byte and the descriptor that may leave it there
   typedef struct {
     byte unsigned value;
@@ -195,6 +204,8 @@ package mdc_ref_model;
     int completed[16];
     int active_stores[$];
     int seq;
+    bit link_error;
+    bit link_error_either;
 
     function new();
       forget_buffers();
@@ -454,9 +465,62 @@ package mdc_ref_model;
       return total;
     endfunction
 
-    // Drop the queued and running descriptors at a core reset
+    // Flag a response for a tag not in flight
+    function void link_response_unknown();
+      link_error = 1;
+      link_error_either = 0;
+    endfunction
+
+    // Apply a LINK_STATUS write at the core_clk edge that acknowledges it.
+    // A set in the same cycle wins over the clear, so that no error is lost.
+    function void link_write(bit [31:0] data, link_set_t link_set = LINK_SET_NONE);
+      case (link_set)
+        LINK_SET_SAME_CYCLE: begin
+          link_error = 1;
+          link_error_either = 0;
+        end
+        LINK_SET_UNORDERED: begin
+          link_error = 1;
+          link_error_either = data[0];
+        end
+        default: begin
+          if (data[0]) begin
+            link_error = 0;
+            link_error_either = 0;
+          end
+        end
+      endcase
+    endfunction
+
+    // Give the LINK_STATUS value
+    function bit [31:0] link_status(int reads_in_flight);
+      return {16'd0, 8'(reads_in_flight), 7'd0, link_error};
+    endfunction
+
+    // Check a LINK_STATUS read, and settle bit 0 where either value was allowed.
+    // Give reads_in_flight as -1 to leave bits 15:8 unchecked.
+    function string observe_link(bit [31:0] value, int reads_in_flight = -1);
+      bit [31:0] mask;
+      bit [31:0] expected;
+      mask = '1;
+      if (reads_in_flight < 0)
+        mask[15:8] = '0;
+      if (link_error_either)
+        mask[0] = 1'b0;
+      expected = link_status(reads_in_flight < 0 ? 0 : reads_in_flight);
+      if ((value & mask) != (expected & mask))
+        return $sformatf("LINK_STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h", value, expected,
+                         mask);
+      link_error = value[0];
+      link_error_either = 0;
+      return "";
+    endfunction
+
+    // Drop the queued and running descriptors and the link error at a core reset
     function void discard_all();
       seq++;
+      link_error = 0;
+      link_error_either = 0;
       for (int t = 0; t < 16; t++) begin
         foreach (thread_queue[t][k]) begin
           descs[thread_queue[t][k]].discarded = 1;
