@@ -164,6 +164,7 @@ module blackcap_mdc
   logic [6:0]   rsp_tag;
   logic [255:0] rsp_data;
   logic         link_error;
+  logic         link_clear;
   logic [7:0]   reads_in_flight;
 
   noc_port u_noc_port (
@@ -197,6 +198,7 @@ module blackcap_mdc
     .rsp_tag         (rsp_tag),
     .rsp_data        (rsp_data),
     .link_error      (link_error),
+    .link_clear      (link_clear),
     .reads_in_flight (reads_in_flight)
   );
 
@@ -550,7 +552,8 @@ module blackcap_mdc
     .status_thread   (status_thread),
     .status_value    (status_value),
     .link_error      (link_error),
-    .reads_in_flight (reads_in_flight)
+    .reads_in_flight (reads_in_flight),
+    .link_clear      (link_clear)
   );
 
   // MBIST controller and TAP

@@ -34,6 +34,7 @@ module noc_port (
   output logic [255:0] rsp_data,
 
   output logic         link_error,
+  input  logic         link_clear,
   output logic [7:0]   reads_in_flight
 );
 
@@ -160,12 +161,16 @@ module noc_port (
     end
   end
 
-  // Flag responses for tags not in flight
+  // Flag responses for tags not in flight. A LINK_STATUS write clears the
+  // flag, and a response that sets it in the same cycle wins, so that no
+  // error is lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_error <= 1'b0;
     end else if (rsp_captured && !tag_live) begin
       link_error <= 1'b1;
+    end else if (link_clear) begin
+      link_error <= 1'b0;
     end
   end
 

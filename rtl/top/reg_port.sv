@@ -24,7 +24,8 @@ module reg_port
   output logic [3:0]  status_thread,
   input  logic [12:0] status_value,
   input  logic        link_error,
-  input  logic [7:0]  reads_in_flight
+  input  logic [7:0]  reads_in_flight,
+  output logic        link_clear
 );
 
   logic        request;
@@ -69,7 +70,8 @@ module reg_port
     .status_thread   (status_thread),
     .status_value    (status_value),
     .link_error      (link_error),
-    .reads_in_flight (reads_in_flight)
+    .reads_in_flight (reads_in_flight),
+    .link_clear      (link_clear)
   );
 
 endmodule

@@ -50,7 +50,7 @@ module reg_port_fab
   );
 
   // Sort the access
-  assign core_access = access_write ? access_addr == ADDR_DESC3
+  assign core_access = access_write ? access_addr == ADDR_DESC3 || access_addr == ADDR_LINK_STATUS
                                     : access_addr == ADDR_LINK_STATUS || access_addr[5:4] == 2'b01;
 
   always_comb begin
@@ -150,7 +150,9 @@ module reg_port_fab
             request <= 1'b0;
             reg_ack <= 1'b1;
             if (access_write) begin
-              desc_word[3] <= access_wdata;
+              if (access_addr == ADDR_DESC3) begin
+                desc_word[3] <= access_wdata;
+              end
             end else begin
               reg_rdata <= response_data;
             end
