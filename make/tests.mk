@@ -10,6 +10,7 @@ NETLIST_STAGE ?= final
 MBIST_STAGE ?= final
 
 .PHONY: reset-xcheck scan-shift-quad scan-shift-top mbist-netlist mbist-mask vt-share tests
+.PHONY: link-status-netlist link-status-netlist-case
 .PHONY: sram-gates sram-gates-cases sram-gate-clocks
 .PHONY: revision-ties revision-ties-case spares-report spares-case
 .PHONY: eco-review eco-review-cases eco-review-database eco-review-database-case
@@ -30,6 +31,21 @@ scan-shift-top:
 # MBIST through the TAP on the top and partition netlists
 mbist-netlist:
 	$(test-env) python3 tests/mbist_netlist/run.py --stage $(MBIST_STAGE) --out $(TESTS_OUT)/mbist_netlist
+
+# LINK_STATUS clear, its meeting with a bad-tag response, and the ID on the
+# top and partition netlists
+LINK_STATUS_TOP ?= $(BUILD)/top/final.v
+LINK_STATUS_QUAD ?= $(BUILD)/quad/final.v
+link-status-netlist:
+	$(test-env) python3 tests/link_status_netlist/run.py --top $(LINK_STATUS_TOP) --quad $(LINK_STATUS_QUAD) \
+	    --out $(TESTS_OUT)/link_status_netlist
+
+# The same bench on a top netlist without the clear, by default the release
+# base of the metal-only change: it must fail
+LINK_STATUS_BAD_TOP ?= $(ECO_BASE)/final.v
+link-status-netlist-case:
+	$(test-env) python3 tests/link_status_netlist/run.py --top $(LINK_STATUS_BAD_TOP) --quad $(LINK_STATUS_QUAD) \
+	    --out $(TESTS_OUT)/link_status_netlist --name case --expect-fail
 
 # Partition MBIST against a macro with a stuck write-mask bit
 mbist-mask:
@@ -162,5 +178,5 @@ eco-base-compare-case:
 	    echo "FAIL  eco-base-compare passed a build with a revision tie moved"; exit 1; \
 	else echo "pass  eco-base-compare failed on a build with a revision tie moved, as it must"; fi
 
-tests: reset-xcheck mbist-netlist mbist-mask vt-share scan-shift-quad scan-shift-top sram-gates \
-    revision-ties spares-report eco-review eco-review-database
+tests: reset-xcheck mbist-netlist link-status-netlist mbist-mask vt-share scan-shift-quad scan-shift-top \
+    sram-gates revision-ties spares-report eco-review eco-review-database
