@@ -169,8 +169,10 @@ $(eval $(call layout-rules,top,route_eco))
 $(eval $(call layout-rules,top,slew_eco))
 $(BUILD)/top/finish.stamp: $(BUILD)/top/slew_eco.odb
 
-# The routed ECOs extract the top through OpenROAD, from these two scripts
+# The routed ECOs of the top and the finish stage of both levels extract
+# through OpenROAD, from these two scripts
 $(foreach stage,route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: flow/open_parasitics.tcl flow/open_extraction.tcl))
+$(foreach level,quad top,$(eval $(BUILD)/$(level)/finish.stamp: flow/open_parasitics.tcl flow/open_extraction.tcl))
 
 # The top's stages also read the wrapper that runs them
 $(foreach stage,$(layout.stages) route_eco slew_eco,$(eval $(BUILD)/top/$(stage).stamp: tools/top_stage.tcl))

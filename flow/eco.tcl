@@ -1,6 +1,7 @@
 # Metal-only ECO of the routed top
 
 source flow/common.tcl
+source flow/open_parasitics.tcl
 
 set base $::env(FLOW_ECO_BASE)
 set change_list $::env(FLOW_ECO_LIST)
@@ -345,7 +346,8 @@ if {$moved || $now_count != [dict size $before]} {
 }
 puts "result eco: $now_count cells in place, $fill_count of them fill, as in the base"
 
-# Write the database, DEF and netlist, then the parasitics
+# Write the database and netlist, then the DEF and its extraction by
+# OpenROAD, as sign-off extracts it
 set fillers {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -355,9 +357,7 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 write_db $build/final.odb
-write_def $build/final.def
 write_verilog -remove_cells [concat $tapcell(cell) $fillers] $build/final.v
-extract_parasitics -ext_model_file $platform/$route(extraction_rules)
-write_spef $build/final.spef
+write_open_parasitics final
 foreach corner {SS TT FF} { file copy -force $build/final.spef $build/final_$corner.spef }
 puts "result eco: done in [expr {[clock seconds] - $started}] s"

@@ -1,6 +1,7 @@
 # Fill, final database and extraction
 
 source flow/common.tcl
+source flow/open_parasitics.tcl
 read_libraries $timing(corners)
 read_db $build/[lindex $stages [expr {[lsearch $stages $stage] - 1}]].odb
 apply_routing_layers
@@ -26,19 +27,16 @@ if {[info exists spares(mix)]} {
     }
 }
 
-# Write the final database, DEF and netlist before extraction, which drops
-# the router's patches
+# Write the final database and netlist, then the final DEF and its
+# extraction by OpenROAD, as sign-off extracts it. The kit has one set of
+# extraction rules, so each corner's SPEF holds the same wires.
 write_db $build/final.odb
-write_def $build/final.def
 write_verilog -remove_cells [concat $tapcell(cell) $fillers] $build/final.v
 file copy -force $build/final.v $build/$stage.v
-
-# Extract and time every scene on the extracted wires. The kit has one set
-# of extraction rules, so each corner's SPEF holds the same wires.
-extract_parasitics -ext_model_file $platform/$route(extraction_rules)
-write_spef $build/final.spef
+read_open_parasitics final
 foreach corner {SS TT FF} { file copy -force $build/final.spef $build/final_$corner.spef }
-read_spef -name routed $build/final.spef
+
+# Time every scene on the extracted wires
 read_constraints $timing(modes) $timing(corners) routed
 report_slack
 report_clock_trees $build/finish.skew
