@@ -52,8 +52,8 @@ Resets and test
    * - ``noc_rst_n``
      - in
      - 1
-     - link reset, active low. Resets the link state and the whole core
-       domain
+     - link reset, active low. Resets the link state and the core domain,
+       not the fabric side of the register port
    * - ``fab_rst_n``
      - in
      - 1
@@ -409,27 +409,52 @@ comes between the two, the write is acknowledged after the reset and its
 descriptor is discarded with the rest of the queue, so THREAD_STATUS counts it
 neither pending nor complete.
 
-A LINK_STATUS write submits nothing and leaves DESC0 to DESC3 as they are.
-Unlike a DESC3 write, it never waits for room in a thread queue.
+Registers marked *core* are read from the core domain, and DESC3 and
+LINK_STATUS writes are core accesses too. Every other access is local and is
+acknowledged two fab_clk edges after ``reg_req`` is sampled high. Writes to
+ID, STATUS, THREAD_STATUS and unlisted addresses are such local accesses and
+have no effect. ``reg_rdata`` is 0 in the acknowledge cycle of every write.
+The port ignores ``reg_req`` at the edge that ends the cycle in which
+``reg_ack`` is high, so a registered master can lower it there. A ``reg_req``
+that is still high at the next edge starts the next access.
 
-Registers marked *core* are read from the core domain, and a DESC3 write and
-a LINK_STATUS write are core accesses too. These accesses are acknowledged
-only while the core is ready, which takes some fab_clk cycles for each
-access, and they wait while the core is in reset or MBIST mode. The other
-registers are acknowledged two fab_clk edges after ``reg_req`` is sampled
-high. The port ignores ``reg_req`` at the edge that ends the cycle in which
-``reg_ack`` is high, so a registered master can lower it there. A ``reg_req`` that is still high at the next edge starts the
-next access.
-
-A core access reaches the core domain as a request that passes a two-flop
-synchronizer clocked by ``core_clk``. The core serves it in the core_clk cycle
+A core access is a handshake between the fabric side of the port and the
+core. The fab_clk edge that samples ``reg_req`` starts the decode, and the
+next fab_clk edge raises the request. The request is a level, held until the
+fabric side sees the acknowledge, and it passes a two-flop synchronizer
+clocked by ``core_clk``. The core serves the access in the core_clk cycle
 after the second edge that samples the request high, and the next edge (the
-third) raises the core's acknowledge, which then returns to the fabric side
-through a two-flop synchronizer clocked by ``fab_clk``. A LINK_STATUS write
-with bit 0 at 1 clears bit 0 at the core_clk edge that raises the core's
-acknowledge, so bit 0 is already 0 when ``reg_ack`` is seen, and a LINK_STATUS
-read issued after ``reg_ack`` returns bit 0 at 0 unless a new error has set it
-since.
+third) raises the core's acknowledge. The acknowledge passes a two-flop
+synchronizer clocked by ``fab_clk``. The third fab_clk edge after the core's
+acknowledge edge sets ``reg_ack`` and lowers the request, so ``reg_ack`` is
+high in the cycle after that edge. With the core ready, this is the whole
+latency. The core drops its acknowledge when it sees the request low, and a
+following core access raises its request only once the synchronized
+acknowledge is low. A core access waits while the core is in reset (see
+Resets), and a DESC3 write also waits for room in its thread queue.
+
+A LINK_STATUS write with bit 0 at 1 clears bit 0 at the third core_clk edge,
+the one that raises the core's acknowledge. An error that sets bit 0 at that
+same edge wins, and bit 0 stays 1. A set at an earlier edge is cleared, and a
+set at a later edge stays. Bit 0 is therefore already 0 when ``reg_ack`` is
+seen, unless an error set it at or after the clearing edge. A LINK_STATUS read
+returns the value that bit 0 holds during the core cycle in which the read is
+served, which ends at the edge that raises its acknowledge.
+
+A LINK_STATUS write submits nothing and leaves DESC0 to DESC3 as they are.
+Unlike a DESC3 write, it never waits for room in a thread queue. A
+LINK_STATUS write that has not been served when a core reset comes
+(``core_rst_n``, or ``noc_rst_n``, which also resets the core) waits and is
+served after the reset. It then clears bit 0, including an error set between
+the end of the reset and its serving cycle. A write that was served before the
+reset (its acknowledge raised) is not served again, because the core keeps its
+acknowledge through a reset while the request stays high.
+
+Errors that arrive while the core is in reset or in MBIST mode are dropped and
+not recorded, because the reset holds bit 0 at 0. To collect the other errors,
+read LINK_STATUS and, if bit 0 is 1, write it with bit 0 at 1. A 1 read this
+way means at least one error since the previous clear, and an error set at or
+after the clearing edge stays for the next read.
 
 Network link
 ------------
@@ -468,7 +493,8 @@ tags in flight and both request credit counters are link state, reset only by
 ``noc_rst_n``.
 
 A response whose tag is not in flight is dropped, its credit is returned, and
-LINK_STATUS bit 0 is set.
+LINK_STATUS bit 0 is set. A beat that the block samples at core_clk edge C
+(``noc_rsp_valid`` high before C) sets bit 0 at edge C+1.
 
 Data steering and beat counts
 -----------------------------
@@ -524,7 +550,12 @@ Descriptors, threads and completion
 There are 16 threads. Each holds up to 16 descriptors that are submitted and
 not complete. A DESC3 write to a thread that already holds 16 waits, with
 ``reg_ack`` low, until one of them completes. While it waits the register
-port accepts no other access.
+port accepts no other access, so LINK_STATUS can be neither read nor cleared.
+A response lost in the network leaves its load incomplete and can fill its
+thread in this way. To avoid this, check that THREAD_STATUS bits 12:8 of the
+thread are below 16 before writing DESC3. A port held by such a write is freed
+by ``fab_rst_n``, which ends the write without an acknowledge, and the load
+that waits for the lost read is discarded by ``noc_rst_n``.
 
 The descriptors of one thread complete in order, and THREAD_STATUS counts them
 in that order. A load is complete when all its response beats are in the
@@ -577,9 +608,9 @@ Where requests meet
      - loads stop issuing until a response frees a tag
    * - response for a tag not in flight
      - dropped, its credit returned, LINK_STATUS bit 0 set
-   * - a response for a tag not in flight sets LINK_STATUS bit 0 in the
-       same core_clk cycle as a LINK_STATUS write clears it
-     - bit 0 ends set, so no error is lost. The write is acknowledged as
+   * - a response for a tag not in flight sets LINK_STATUS bit 0 at the
+       core_clk edge at which a LINK_STATUS write clears it
+     - bit 0 ends set, so the error is kept. The write is acknowledged as
        usual
    * - MBIST entered with traffic in flight
      - as a core and fabric reset (below)
@@ -601,9 +632,9 @@ Resets
      - responses that arrive during or after the reset for reads issued
        before it are dropped and their credits returned, and their tags
        become free when they arrive. The fabric ports keep working. Core
-       register accesses and DESC3 writes wait
-     - STATUS bit 0 rises, and core register accesses and DESC3 writes are
-       acknowledged, within 8 fab_clk cycles after the core is out of reset.
+       accesses wait (DESC3 and LINK_STATUS writes too)
+     - STATUS bit 0 rises, and core accesses are acknowledged, within 8
+       fab_clk cycles after the core is out of reset.
        The first read request may leave in the third core_clk cycle after
        the internal reset ends
    * - ``noc_rst_n``
@@ -675,6 +706,11 @@ written with its complement under alternating mask bits and read back, and
 then the same is done with the inverse masks. A macro fails when any read
 differs from the expected word.
 
+The fabric side of the register port is held in reset too, so ``reg_req`` is
+not sampled and no access is acknowledged during MBIST mode. A master that
+holds ``reg_req`` through MBIST mode has its access started after the mode
+ends, as for an access held through a fabric reset.
+
 The done bit and fail bits are kept until the next MBIST_RUN, also through
 leaving MBIST mode, and are cleared by ``core_rst_n`` or ``noc_rst_n``. Done
 rises within 20,000 core_clk cycles after Update-IR of MBIST_RUN. Leaving
@@ -738,9 +774,13 @@ that of its base.
        release 1.3 top with spare cells. Revision bit 0 (IDCODE bit 28)
        moves to its tie-high
 
-The top also contains groups of spare cells for metal-only changes. They have
-no effect on any port. The spare flops are clocked by ``core_clk`` and sit on
-the top's scan chains with their data input tied low. They have no reset. In
-functional and MBIST mode they load 0 at every ``core_clk`` edge, in shift
-mode they shift with their chain, and in capture mode they load 0. The spare
-gates have their inputs tied low and their outputs unconnected.
+The top also contains groups of spare cells for metal-only changes. The
+spares that a change uses carry its logic and are listed in its change list.
+Revision 5 uses spare gates of groups 0, 1, 2, 20 and 21, listed in
+``eco/revision_5.eco``, and no spare flop, so the scan chains are unchanged.
+Every other spare has no effect on any port. The spare flops are clocked by
+``core_clk`` and sit on the top's scan chains with their data input tied low.
+They have no reset. In functional and MBIST mode they load 0 at every
+``core_clk`` edge, in shift mode they shift with their chain, and in capture
+mode they load 0. The unused spare gates have their inputs tied low and their
+outputs unconnected.
