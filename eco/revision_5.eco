@@ -40,20 +40,40 @@ connect spare_1_nand2x1_0/B _20947_
 connect _50717_/A2 spare_1_nand2x1_0/Y
 connect _50717_/A3 spare_1_nand2x1_0/Y
 
-# Core side, spare group 1: the clear, serve & request_write &
-# request_addr == 6 & mem_stride[0] (request_desc[13], whose QN is _03985_)
-connect spare_1_nand2x1_1/A net10366
-connect spare_1_nand2x1_1/B _20946_
+# Core side, spare group 1: the clear, request_write & mem_stride[0] &
+# request_addr == 6 & request_sync & !acknowledge. It leaves the core reset
+# out, which the link error's next state applies on its own. The address
+# enters last, through _20943_ (request_addr[3:0] != 6), and with it the
+# request fields reach the link error within their bound of a core_clk
+# period.
+#   _03985_ is mem_stride[0]'s QN (request_desc[13]), _04523_ and _04524_
+#   are request_addr[4] and [5]'s QN, _06863_ is request_sync's QN and
+#   _28930_ is the acknowledge.
 connect spare_1_ao22x1_0/A1 _06861_
 tie spare_1_ao22x1_0/A2 high
 connect spare_1_ao22x1_0/B1 _03985_
 tie spare_1_ao22x1_0/B2 high
+connect spare_1_nand2x1_1/A _04523_
+connect spare_1_nand2x1_1/B _04524_
 connect spare_1_nor2x1_1/A spare_1_ao22x1_0/Y
 connect spare_1_nor2x1_1/B spare_1_nand2x1_1/Y
+connect spare_1_aoi22x1_0/A1 _06863_
+tie spare_1_aoi22x1_0/A2 high
+connect spare_1_aoi22x1_0/B1 _28930_
+tie spare_1_aoi22x1_0/B2 high
+connect spare_1_oai22x1_0/A1 spare_1_nor2x1_1/Y
+tie spare_1_oai22x1_0/A2 low
+connect spare_1_oai22x1_0/B1 spare_1_aoi22x1_0/Y
+tie spare_1_oai22x1_0/B2 low
+connect spare_1_aoi22x1_1/A1 _20943_
+tie spare_1_aoi22x1_1/A2 high
+connect spare_1_aoi22x1_1/B1 spare_1_oai22x1_0/Y
+tie spare_1_aoi22x1_1/B2 high
 
 # Carry the clear up the spine to the network port, through the buffers of
-# spare groups 20 and 21
-connect spare_20_bufx2_0/A spare_1_nor2x1_1/Y
+# spare groups 1, 20 and 21
+connect spare_1_bufx2_0/A spare_1_aoi22x1_1/Y
+connect spare_20_bufx2_0/A spare_1_bufx2_0/Y
 connect spare_21_bufx2_0/A spare_20_bufx2_0/Y
 
 # Network port, spare group 2: the link error's hold term becomes
