@@ -360,4 +360,20 @@ write_db $build/final.odb
 write_verilog -remove_cells [concat $tapcell(cell) $fillers] $build/final.v
 write_open_parasitics final
 foreach corner {SS TT FF} { file copy -force $build/final.spef $build/final_$corner.spef }
+
+# Time the paths through the changed nets at SS in the functional mode
+read_constraints func
+read_spef $build/final.spef
+foreach name [lsort [dict keys $touched]] {
+    set net [get_nets -quiet [plain $name]]
+    if {![llength $net]} continue
+    foreach {kind check} {setup max hold min} {
+        set path [lindex [find_timing_paths -through $net -path_delay $check -sort_by_slack] 0]
+        if {$path ne ""} {
+            puts [format "result eco: %s through %s: %s ps, %s to %s" $kind [plain $name] \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
 puts "result eco: done in [expr {[clock seconds] - $started}] s"
