@@ -682,7 +682,9 @@ A spare flop that a change uses is then clocked and scanned already.
 their count, cells, area and mix, the distance from every top cell to its
 nearest group, and the connections (inputs on the group's ties, open
 outputs, flops on the clock and chain). It fails when a group lacks a cell
-or a spare is connected to logic.
+or a spare is connected to logic that no change list in ``eco/`` names. The
+spares that a list uses are listed with the nets they drive, and each pin
+that the list moves must be on the net that the list gives it.
 
 Revision field
 ~~~~~~~~~~~~~~

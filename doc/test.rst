@@ -569,7 +569,9 @@ Results go to ``build/tests/`` and ``build/flat/``.
      - the top's spare groups in the final netlist and DEF: each group's
        mix, its inputs on its own tie cells, open outputs, the flops' clock,
        scan input and enable, the area, and the distance from every top cell
-       to its nearest group
+       to its nearest group. The spares that the change lists in ``eco/``
+       use are exempt from the ties and open outputs only on the pins that
+       the lists move, and those pins must be where the lists put them
    * - ``make revision-ties``
      - both tie cells of each revision bit in the final netlist, the value
        they give, the TAP and register port registers that each bit reaches,
@@ -580,7 +582,9 @@ Results go to ``build/tests/`` and ``build/flat/``.
        MBIST, TAP reads, scan shift and capture that watches every spare
        flop and reads ID and IDCODE, the connections of every spare pin,
        and in the final database the spares' dont_touch, fixed places and
-       power
+       power. The expected revision is bits 31:28 of ``IDCODE_VALUE`` in
+       the RTL, and the spares in use are judged against the change lists
+       as in ``make spares-report``
 
 Results
 -------
@@ -700,13 +704,18 @@ and each was seen to fail in run r15:
      - 0 of 4 bits pass
    * - ``make spares-case``
      - a spare removed and a spare input taken by logic
-       (``tests/cases/spares_repaired.edit``)
-     - 2 problems
+       (``tests/cases/spares_repaired.edit``), and a load of the revision 5
+       change moved to a spare that no list names while a spare that the
+       list uses is put back on its tie (``tests/cases/spares_unlisted.edit``)
+     - 2 problems for the first, and for the second the two list lines
+       whose pins moved and the unnamed spare's load
    * - ``make eco-review-cases``
-     - ten edits of the final top (``tests/cases/eco_*.edit``): a revision
-       bit driven by logic or its pair parted, a spare flop clocked from
-       ``fab_clk``, off its chain, with its enable tied or its data input
-       high, a spare resized or used, and a revision step that must pass
+     - twelve edits of the final top (``tests/cases/eco_*.edit``): a
+       revision bit driven by logic or its pair parted, a spare flop clocked
+       from ``fab_clk``, off its chain, with its enable tied or its data
+       input high, a spare resized or used, a spare that the change list
+       uses put back on its tie or replaced by one that no list names, and a
+       revision step that must pass
      - each edit fails exactly the checks that its file names
    * - ``make eco-review-database-case``
      - dont_touch cleared on a spare gate and a revision tie

@@ -120,22 +120,34 @@ revision-ties-case: $(folded)/synth.v
 	    echo "FAIL  revision-ties passed a netlist with the revision folded"; exit 1; \
 	else echo "pass  revision-ties failed on the folded netlist, as it must"; fi
 
+# Change lists applied to the top. The spares that they use must be exactly
+# those in use, connected as they say.
+ECO_LISTS ?= $(sort $(wildcard eco/*.eco))
+
 # Spare groups of the placed top: mix, ties, clock and chain pins, area and
 # the largest distance from a top cell to a group
-spares.options = --lefs "$(CELL_LEFS)" --def $(BUILD)/top/$(NETLIST_STAGE).def --netlist $(BUILD)/top/$(NETLIST_STAGE).v
+spares.options = --lefs "$(CELL_LEFS)" --def $(BUILD)/top/$(NETLIST_STAGE).def --netlist $(BUILD)/top/$(NETLIST_STAGE).v \
+    --eco-lists $(ECO_LISTS)
+spares.cases = tests/cases/spares_repaired.edit tests/cases/spares_unlisted.edit
 spares-report:
 	python3 scripts/spares_report.py $(spares.options)
 spares-case:
-	if python3 scripts/spares_report.py $(spares.options) --edit tests/cases/spares_repaired.edit; then \
-	    echo "FAIL  spares-report passed a netlist with a spare removed and one taken"; exit 1; \
-	else echo "pass  spares-report failed on the edited netlist, as it must"; fi
+	status=0; for case in $(spares.cases); do \
+	    echo "spares-report case $$case"; \
+	    if python3 scripts/spares_report.py $(spares.options) --edit $$case; then \
+	        echo "FAIL  spares-report passed $$case"; status=1; \
+	    else echo "pass  spares-report failed on $$case, as it must"; fi; \
+	done; test $$status = 0
 
 # Spare cells and revision field of the top: netlist, layout and a bench of
-# reset, MBIST, TAP, register port and scan on the gate netlist
+# reset, MBIST, TAP, register port and scan on the gate netlist. The revision
+# is the RTL's unless ECO_REVISION gives another, as for a kept base.
 ECO_CHAINS ?= flow/chains/$(top.design).chains
+ECO_REVISION ?=
 eco-review.options = --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
     --netlist $(BUILD)/top/$(NETLIST_STAGE).v --quad-netlist $(BUILD)/quad/$(NETLIST_STAGE).v \
-    --def $(BUILD)/top/$(NETLIST_STAGE).def --chains $(ECO_CHAINS) --out $(TESTS_OUT)/eco_review
+    --def $(BUILD)/top/$(NETLIST_STAGE).def --chains $(ECO_CHAINS) --out $(TESTS_OUT)/eco_review \
+    --eco-lists $(ECO_LISTS) $(if $(ECO_REVISION),--revision $(ECO_REVISION))
 eco-review:
 	$(test-env) python3 tests/eco_review/run.py $(eco-review.options) $(if $(ECO_CASE),--edit $(ECO_CASE))
 

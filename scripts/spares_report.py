@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from change_lists import ChangeLists  # noqa: E402
 from revision_ties import OUTPUT_PINS, read_netlist  # noqa: E402
 
 SPARE = re.compile(r"spare_(\d+)_(\w+?)_(\d+)$")
@@ -86,6 +87,7 @@ def main():
     parser.add_argument("--lefs", required=True, help="cell LEF files, space separated")
     parser.add_argument("--settings", default="flow/blackcap_mdc.cfg.tcl")
     parser.add_argument("--edit", help="changes applied to the netlist first (a bad input)")
+    parser.add_argument("--eco-lists", nargs="*", default=[], help="change lists applied to the top")
     args = parser.parse_args()
 
     mix = read_mix(args.settings)
@@ -95,6 +97,9 @@ def main():
     print(f"spares_report: {len(places)} placed cells in {args.def_file}, {len(cells)} cells in {args.netlist}")
     if args.edit:
         apply_edit(args.edit, cells, loads, drivers)
+    lists = ChangeLists(args.eco_lists)
+    print(f"spares_report: {len(lists.moves)} pin moves from {len(args.eco_lists)} change lists "
+          f"{' '.join(args.eco_lists)}")
 
     # Sort the spares into groups
     groups = defaultdict(list)
@@ -114,6 +119,14 @@ def main():
     def tied(net):
         driver = drivers.get(net)
         return driver is not None and TIE.match(driver[0]) is not None
+
+    # Compare the spares that the change lists use with the netlist
+    def net_of(name, pin):
+        return cells[name][1].get(pin)
+
+    used, changes = lists.judge(net_of, drivers.get, lambda net: loads.get(net, []),
+                                lambda name, pin: pin in OUTPUT_PINS)
+    problems += changes
 
     # Check each group's mix and connections
     expected = Counter({master: count for master, count in mix.items()})
@@ -142,11 +155,14 @@ def main():
             flop = master.startswith("SDF")
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS:
-                    if not flop and loads.get(net):
-                        problems.append(f"{name}/{pin} drives {len(loads[net])} loads")
+                    stray = [load for load in loads.get(net, []) if not lists.takes(load, name, pin, net)]
+                    if not flop and stray:
+                        problems.append(f"{name}/{pin} drives {len(stray)} loads")
                 elif flop and pin in ("CLK", "SI", "SE"):
                     if tied(net):
                         problems.append(f"{name}/{pin} is tied")
+                elif lists.moved(name, pin):
+                    continue
                 elif not tied(net):
                     problems.append(f"{name}/{pin} is not on a tie cell of the spares")
             if flop:
@@ -183,6 +199,14 @@ def main():
         if name:
             print(f"spares_report: {counted} top cells, largest distance from {label} to a group {distance:.1f} um "
                   f"({name} at {point[0][0]:.1f} {point[0][1]:.1f})")
+    in_use = 0
+    for name, outputs in sorted(used.items()):
+        driven = ", ".join(f"{pin} {net} ({len(pin_loads)} loads)" for pin, (net, pin_loads) in outputs.items()
+                           if pin_loads)
+        in_use += bool(driven)
+        state = f"in use, drives {driven}" if driven else "named by a change list, drives nothing"
+        print(f"spares_report: {name} {cells[name][0]} {state}")
+    print(f"spares_report: {in_use} of {len(used)} spares that the change lists name are in use")
     for problem in problems[:40]:
         print(f"FAIL {problem}")
     if len(problems) > 40:

@@ -10,6 +10,7 @@ from simulation import CheckError, require_file, say
 # place A at X Y (layout)
 # expect CHECK (a check that must fail) | keep CHECK (a check that must still pass)
 # revision VALUE (the revision that the edited netlist must read)
+# revision flip MASK (the RTL's revision with the MASK bits inverted)
 VERBS = ("connect", "swap", "reroute", "resize", "place", "expect", "keep", "revision")
 
 

@@ -10,9 +10,12 @@ sys.dont_write_bytecode = True
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "common"))
 sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(HERE.parents[1] / "scripts"))
 from cells import build_cell_library
+from change_lists import ChangeLists
 from design import Netlist, read_def, read_lef_directions, read_lef_sizes, read_text
 from edits import edit_netlist, edit_placements, expected_outcomes, read_edit
+from revision_ties import read_package
 from simulation import (ROOT, CheckError, command_template, finish, macro_models, main_guard, require_file,
                         say, simulate, write_file_list)
 import structure
@@ -22,7 +25,6 @@ BENCH = HERE / "eco_review_tb.sv"
 FAMILIES = ("netlist", "layout", "simulation")
 SHIFT_CYCLES = 300
 MBIST_CYCLES = 3000
-ID_FIELDS = 0x0D444301
 
 
 def write_probes(path, flops):
@@ -96,7 +98,10 @@ def run():
     parser.add_argument("--def", dest="def_path", default=str(ROOT / "build" / "top" / "final.def"))
     parser.add_argument("--chains", help="chain file to compare with the netlist's stitching")
     parser.add_argument("--lefs", required=True, help="cell, macro and partition LEF files")
-    parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x4)
+    parser.add_argument("--package", default=str(ROOT / "rtl" / "common" / "mdc_pkg.sv"),
+                        help="RTL package whose IDCODE_VALUE gives the revision")
+    parser.add_argument("--revision", type=lambda text: int(text, 0), help="revision in place of the RTL's")
+    parser.add_argument("--eco-lists", nargs="*", default=[], help="change lists applied to the top")
     parser.add_argument("--max-distance", type=float, default=5.0, help="um between the cells of a pair")
     parser.add_argument("--families", default=",".join(FAMILIES))
     parser.add_argument("--edit", help="edit file applied to the netlist and layout before the checks")
@@ -107,6 +112,14 @@ def run():
     families = args.families.split(",")
     results = Results(say)
 
+    # Take the revision and the other ID fields from the RTL
+    idcode, lsb, width = read_package(args.package)
+    mask = ((1 << width) - 1) << lsb
+    if args.revision is None:
+        args.revision = (idcode & mask) >> lsb
+    say(f"{args.package}: IDCODE 0x{idcode:08X}, revision 0x{(idcode & mask) >> lsb:X}; "
+        f"expecting revision 0x{args.revision:X}")
+
     # Read the views
     lefs = args.lefs.split()
     directions = read_lef_directions(lefs)
@@ -115,7 +128,9 @@ def run():
     edit = read_edit(args.edit) if args.edit else []
     outcomes = expected_outcomes(edit)
     for words in edit:
-        if words[0] == "revision":
+        if words[0] == "revision" and words[1] == "flip":
+            args.revision ^= int(words[2], 0)
+        elif words[0] == "revision":
             args.revision = int(words[1], 0)
     if edit:
         say(f"applying {args.edit}, which must fail {sorted(k for k, v in outcomes.items() if not v) or 'nothing'}"
@@ -138,12 +153,16 @@ def run():
         raise CheckError("the netlist has no spare cells")
     if "netlist" in families:
         structure.check_groups(netlist, results)
+    lists = ChangeLists(args.eco_lists)
+    say(f"change lists: {' '.join(args.eco_lists) or 'none'}, {len(lists.moves)} pin moves")
+    named = lists.named_spares()
     flops = sorted(name for members in groups.values() for name, cell in members.items()
-                   if structure.is_scan_flop(cell))
+                   if structure.is_scan_flop(cell) and name not in named)
     chains = None
     if "netlist" in families:
-        structure.check_inputs_and_outputs(netlist, groups, results)
-        structure.check_flops(netlist, groups, results)
+        structure.check_changes(netlist, lists, results)
+        structure.check_inputs_and_outputs(netlist, groups, results, lists)
+        structure.check_flops(netlist, groups, results, lists)
         structure.check_revision(netlist, args.revision, results)
     if "netlist" in families or "simulation" in families:
         chains = structure.check_chains(netlist, groups, args.chains if "netlist" in families else None, results)
@@ -164,7 +183,7 @@ def run():
         netlist_path = out / "top.v" if edit else Path(args.netlist)
         if edit:
             netlist_path.write_text(text)
-        expected_id = ID_FIELDS | (args.revision << 28)
+        expected_id = (idcode & ~mask) | (args.revision << lsb)
         settings = out / "eco_settings.sv"
         settings.write_text(f"package eco_settings;\n  localparam int SPARES = {len(flops)};\n"
                             f"  localparam int SHIFT_CYCLES = {SHIFT_CYCLES};\n"

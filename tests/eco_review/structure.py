@@ -86,7 +86,28 @@ def check_groups(netlist, results):
     return groups
 
 
-def check_inputs_and_outputs(netlist, groups, results):
+def check_changes(netlist, lists, results):
+    """Check that each pin that a change list moves ends where the list puts it."""
+    def net_of(name, pin):
+        if name not in netlist.cells:
+            raise KeyError(name)
+        return netlist.net(name, pin)
+
+    used, problems = lists.judge(net_of, netlist.driver.get, lambda net: netlist.loads.get(net, []),
+                                 lambda name, pin: netlist.direction(name, pin) == "output")
+    in_use = 0
+    for name, outputs in sorted(used.items()):
+        driven = ", ".join(f"{pin} {net} ({len(loads)} loads)" for pin, (net, loads) in outputs.items() if loads)
+        in_use += bool(driven)
+        state = f"in use, drives {driven}" if driven else "named by a change list, drives nothing"
+        results.say(f"spare {name} {netlist.cells.get(name)} {state}")
+    results.record("spare-changes", not problems,
+                   f"{len(lists.moves)} pin moves, {in_use} of {len(used)} spares that the change lists name in use, "
+                   f"{len(problems)} pins not where a list puts them"
+                   + "".join(f"\n     {line}" for line in problems[:12]))
+
+
+def check_inputs_and_outputs(netlist, groups, results, lists):
     unconnected, foreign, crowded, outputs, ties_used = [], [], [], [], []
     for number, members in sorted(groups.items()):
         fanout = Counter()
@@ -98,6 +119,8 @@ def check_inputs_and_outputs(netlist, groups, results):
             if is_scan_flop(members[name]):
                 pins = ["D"]
             for pin in pins:
+                if lists.moved(name, pin):
+                    continue
                 net = netlist.net(name, pin)
                 if net is None:
                     unconnected.append(f"{name}.{pin}")
@@ -114,8 +137,9 @@ def check_inputs_and_outputs(netlist, groups, results):
             if not is_scan_flop(members[name]):
                 for pin in output_pins(netlist, name):
                     net = netlist.net(name, pin)
-                    if net is not None and netlist.loads.get(net):
-                        outputs.append(f"{name}.{pin} drives {netlist.loads[net][:3]}")
+                    stray = [load for load in netlist.loads.get(net, []) if not lists.takes(load, name, pin, net)]
+                    if net is not None and stray:
+                        outputs.append(f"{name}.{pin} drives {stray[:3]}")
         for tie, count in fanout.items():
             if count > TIE_FANOUT:
                 crowded.append(f"{tie} ties {count} inputs")
@@ -154,7 +178,7 @@ def forward_sinks(netlist, net, limit=64):
     return [sink for sink in sinks if sink[1] is not None]
 
 
-def check_flops(netlist, groups, results):
+def check_flops(netlist, groups, results, lists):
     off_clock, off_enable, reaching = [], [], []
     clock_cells = Counter()
     for members in groups.values():
@@ -178,6 +202,8 @@ def check_flops(netlist, groups, results):
                 if sink == "port" and pin.startswith("scan_out["):
                     continue
                 if sink != "port" and is_scan_flop(netlist.cells[sink]) and pin == "SI":
+                    continue
+                if lists.moved(sink, pin):
                     continue
                 reaching.append(f"{name}.QN reaches {sink}.{pin}")
     results.record("spare-clock", not off_clock,
