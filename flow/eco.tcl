@@ -111,6 +111,7 @@ proc nearest_tie {iterm level} {
 # Check every statement before any edit, and turn each into moves of one
 # pin. A move's target is a net, or the pin whose net it joins.
 set moves {}
+set revision_ties {}
 set line_number 0
 set file [open $change_list]
 foreach text [split [read $file] \n] {
@@ -202,6 +203,7 @@ foreach text [split [read $file] \n] {
             foreach iterm $loads {
                 lappend moves [list $line_number $iterm [list pin [output_of $other]]]
             }
+            lappend revision_ties $other
             puts "result eco: revision bit $bit moves [llength $loads] loads from [plain [$driving getName]] to [plain [$other getName]]"
         }
         default { problem $line_number "unknown statement '$verb'" }
@@ -291,6 +293,12 @@ foreach move $moves {
     puts $report "line $line_number: [pin_name $iterm] from $old_name to $new_name"
 }
 close $report
+
+# Keep a revision bit's new net as its old one was: the other tie of the
+# pair drove a net of its own that nothing marked
+foreach tie $revision_ties {
+    [[output_of $tie] getNet] setDoNotTouch 1
+}
 
 # Check each touched net for exactly one driver where it has loads, and
 # each changed cell for open inputs
