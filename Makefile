@@ -51,7 +51,8 @@ inputs.layout = flow/$(2).tcl flow/common.tcl flow/$($(1).design).cfg.tcl tools/
     $(wildcard constraints/$($(1).design)/*.sdc) $($(1).block_libs) $($(1).block_lefs) $(sourced.$(2))
 sourced.global_place := flow/spares.tcl
 inputs.floorplan = $(call inputs.layout,$(1),floorplan) $(BUILD)/$(1)/synth.v
-inputs.abstract = $(call inputs.layout,$(1),abstract) $(BUILD)/$(1)/finish.odb
+inputs.abstract = $(call inputs.layout,$(1),abstract) $(BUILD)/$(1)/finish.odb \
+    $(foreach corner,SS TT FF,$(BUILD)/$(1)/final_$(corner).spef)
 inputs = $(if $(filter synth floorplan abstract,$(2)),$(call inputs.$(2),$(1)), \
     $(call inputs.layout,$(1),$(2)) $(BUILD)/$(1)/$(previous.$(2)).odb)
 
@@ -81,7 +82,9 @@ endef
 $(foreach level,quad top,$(eval $(call synth-rules,$(level))))
 $(foreach level,quad top,$(foreach stage,$(layout.stages),$(eval $(call layout-rules,$(level),$(stage)))))
 
-# Views of the routed partition, one session for each corner
+# Views of the routed partition, one session for each corner. They read the
+# parasitics that the finish stage writes beside its database.
+$(foreach corner,SS TT FF,$(BUILD)/quad/final_$(corner).spef): $(BUILD)/quad/finish.odb ;
 $(BUILD)/quad/abstract.stamp: $(call inputs,quad,abstract) FORCE
 	$(stamp)
 $(views)/mdc_quadrant.lef $(views)/mdc_quadrant_SS.lib &: $(BUILD)/quad/abstract.stamp
@@ -96,7 +99,17 @@ define gds-rules
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.odb flow/gds.py
 	$$(call run-gds,$(1),$($(1).design))
 endef
-$(foreach level,quad top,$(eval $(call gds-rules,$(level))))
+$(eval $(call gds-rules,quad))
+
+# The released top is a metal-only change of the release 1.3 top
+# (make/release.mk). TOP_FROM=layout lays it out from synthesis instead.
+TOP_FROM ?= eco
+ifeq ($(TOP_FROM),layout)
+$(eval $(call gds-rules,top))
+top.placed = $(BUILD)/top/detail_place.odb
+else
+include make/release.mk
+endif
 
 # Equivalence of the stitched and the final netlist with the RTL
 define equiv-rules
@@ -134,7 +147,7 @@ place-top: $(BUILD)/top/detail_place.odb
 cts-top: $(BUILD)/top/cts.odb
 route-top: $(BUILD)/top/detail_route.odb
 final-top: $(BUILD)/top/final.gds
-check-top: $(BUILD)/top/detail_place.odb
+check-top: $(top.placed)
 	$(call run-check,top,blackcap_mdc,$<)
 
 clean:

@@ -42,7 +42,7 @@ link-status-netlist:
 
 # The same bench on a top netlist without the clear, by default the release
 # base of the metal-only change: it must fail
-LINK_STATUS_BAD_TOP ?= $(ECO_BASE)/final.v
+LINK_STATUS_BAD_TOP ?= $(base.top)/final.v
 link-status-netlist-case:
 	$(test-env) python3 tests/link_status_netlist/run.py --top $(LINK_STATUS_BAD_TOP) --quad $(LINK_STATUS_QUAD) \
 	    --out $(TESTS_OUT)/link_status_netlist --name case --expect-fail
@@ -177,10 +177,10 @@ eco-review-database-case:
 
 # Spare and revision cells of this build against a kept base, such as the
 # release database that a metal-only change starts from
-ECO_BASE ?= $(BUILD)/base
+ECO_REFERENCE ?= $(base.top)
 eco-base-compare:
 	python3 tests/eco_review/compare.py --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
-	    --reference-netlist $(ECO_BASE)/$(NETLIST_STAGE).v --reference-def $(ECO_BASE)/$(NETLIST_STAGE).def \
+	    --reference-netlist $(ECO_REFERENCE)/$(NETLIST_STAGE).v --reference-def $(ECO_REFERENCE)/$(NETLIST_STAGE).def \
 	    --netlist $(BUILD)/top/$(NETLIST_STAGE).v --def $(BUILD)/top/$(NETLIST_STAGE).def
 eco-base-compare-case:
 	if python3 tests/eco_review/compare.py --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \

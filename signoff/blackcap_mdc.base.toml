@@ -132,7 +132,7 @@ reason = "the span registers reload in SPAN_IDLE, where the core reset holds the
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.u_fab.request_desc", "u_reg_port.u_fab.request_write", "u_reg_port.u_fab.request_addr"]
-reason = "the fabric side holds the request fields while its request is high, and the core reads them only after the synchronized request"
+reason = "the fabric side holds the request fields while its request is high, and the core reads them only after the synchronized request, for a push, the acknowledge and the LINK_STATUS clear"
 
 [[crossing]]
 scheme = "qualified"
@@ -196,9 +196,9 @@ release = true
 [[fault]]
 name = "floorplan_top_chain_cut"
 build = 'sed -i -E "s/^(chain 0 scan_in\[36\] scan_out\[36\]) [0-9]+ /\1 240 /" flow/chains/blackcap_mdc.chains'
-command = "make -o build/top/detail_place.odb check-top"
+command = "make -o build/base/src/build/top/detail_place.odb check-top"
 says = "FAIL  chain_balance"
-needs = ["build/top/detail_place.odb", "build/quad/views/mdc_quadrant.lef"]
+needs = ["build/base/src/build/top/detail_place.odb", "build/quad/views/mdc_quadrant.lef"]
 release = true
 
 [[fault]]
