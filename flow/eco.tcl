@@ -11,6 +11,7 @@ read_libraries
 read_db $base/final.odb
 apply_routing_layers
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 puts "result eco: base $base/final.odb, change list $change_list"
 
 # Read the change list
@@ -228,10 +229,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Open the incremental route before the first edit
-set_global_routing_layer_adjustment $route(layers) $route(adjustment)
-global_route -start_incremental
-
 # Apply the moves. The spares, the ties and their nets are dont_touch,
 # which refuses any change of their pins, so it is lifted around each edit
 # and set back after it.
@@ -324,14 +321,86 @@ if {[llength $problems]} {
 }
 puts "result eco: [llength $moves] pins moved on [dict size $changed_cells] cells, [dict size $touched] nets changed, $created nets made"
 
-# Route the changed nets again
+# Clear the changed nets' wires
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
+
+# List a wire's shapes
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc shapes_of {wire} {
+    set text {}
+    $::wire_shapes begin $wire
+    while {[$::wire_shapes next $::shape]} {
+        if {[$::shape isVia]} {
+            set via [$::shape getTechVia]
+            if {$via eq "NULL"} { set via [$::shape getVia] }
+            lappend text [$via getName]
+        } else {
+            lappend text [[$::shape getTechLayer] getName]
+        }
+        lappend text [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]
+    }
+    return $text
+}
+
+# Hold every other net for the route. Left as it was, the detailed router
+# rerouted the neighbours of the changed nets to clear its violations, 217
+# nets on M2 to M7 for revision 5, but it never reroutes a special net. Each
+# held net turns special, and its shapes are copied as special wires, which
+# global routing takes as blockages.
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    $net setSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        dict set held $net {}
+        continue
+    }
+    set shapes [shapes_of $wire]
+    dict set held $net $shapes
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach {name x_min y_min x_max y_max} $shapes {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+            continue
+        }
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} { set via [$block findVia $name] }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {$x_min - [$box xMin]}] [expr {$y_min - [$box yMin]}] NONE
+    }
+}
+puts "result eco: [dict size $held] nets held for the route"
+
+# Route the changed nets alone. Drop the copies before the detailed route,
+# which also reads a special net's own wire and takes each via twice as a
+# cut short.
+set_global_routing_layer_adjustment $route(layers) $route(adjustment)
+global_route
+dict for {net shapes} $held { $net destroySWires }
 lassign [split $route(layers) -] bottom top
 detailed_route -output_drc $build/eco.drc -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Release the held nets and compare their wires
+set altered 0
+dict for {net shapes} $held {
+    $net clearSpecial
+    set wire [$net getWire]
+    if {[expr {$wire eq "NULL" ? {} : [shapes_of $wire]}] ne $shapes} {
+        puts "FAIL eco: the route changed the wires of held net [plain [$net getName]]"
+        incr altered
+    }
+}
+if {$altered} {
+    puts "FAIL eco: $altered held nets rerouted"
+    exit 1
+}
+puts "result eco: [dict size $held] held nets keep every wire and via"
 set drc [read_log $build/eco.drc]
 puts "result eco: [regexp -all -line {^violation type} $drc] violations left"
 puts "result eco: [check_wiring] wiring faults"
