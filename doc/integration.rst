@@ -534,8 +534,9 @@ the bit's nets again and changes no cell.
 Such a change is written as a change list of reconnections and is applied
 by ``make eco`` to a copy of the routed top. Every cell keeps its
 master, place and orientation, fill included, and only the nets that the
-list touches are routed again. The router may move the wires of nearby nets
-to make room, so any metal layer from M2 to M7 can differ from the base. The
+list touches are routed again. Every other net keeps each wire and via of
+the base, so only the masks of the layers that the changed nets use are
+remade (for revision 5, 45 nets on M2 to M7 and V1 to V6). The
 layout is then judged by sign-off's frozen check against the base DEF, with
 the base layers, the pins, the pin order and the outline held. A change
 that steps the revision field moves one bit from its tie-low to its tie-high
@@ -562,11 +563,11 @@ of these from the changed layout, never from the base:
    * - ``final.v``
      - the changed pins of spare cells and revision ties
    * - ``final.def``, ``final.odb``
-     - the new routes, and the neighbours that the router moved
+     - the new routes of the changed nets
    * - ``final.gds``
-     - the wires and vias of the changed and the moved nets
+     - the wires and vias of the changed nets
    * - ``final_SS.spef``, ``final_TT.spef``, ``final_FF.spef``
-     - the wires of the changed and the moved nets
+     - the wires of the changed nets
    * - ``blackcap_mdc_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the written
        constraints in ``sdc/``
      - timing on the new netlist and parasitics
@@ -575,8 +576,9 @@ The stage holds every cell. It reads the base's ``final.odb``, checks the
 whole list before it edits anything (a name that matches nothing, or a pin
 that is neither a spare's nor a revision tie's, fails the run with one line
 for each fault), makes the connections, routes only the changed nets
-incrementally, fails if any cell moved or changed master or the fill
-differs from the base, and writes ``final.odb``, ``final.def``, ``final.v``
+while it holds the wires of every other net, fails if any cell moved or
+changed master, the fill differs from the base or a held net's wires
+changed, and writes ``final.odb``, ``final.def``, ``final.v``
 and the SPEF of each corner into its own folder, whose DEF the target merges
 into ``final.gds``. ``make eco-signoff`` then runs sign-off's frozen check
 and the timing checks on that folder against the base::
