@@ -540,3 +540,174 @@ release. The others record what was tried and what the run showed.
      - Open. The interface specification should say that MBIST mode is
        observed through the TAP (``MBIST_STATUS``), not through STATUS.
      - ``make eco-review`` (``mbist-active``)
+
+Findings on the LINK_STATUS clear
+---------------------------------
+
+Revision 5 lets a LINK_STATUS write clear bit 0 (*Blackcap-MDC interface*,
+section Register map). A review that read only the interface specification
+and the change tried the cases below against it. Rows L1 to L11 are its
+findings, and rows L12 to L17 the cases that it tried without a finding,
+each with the run that now covers it. Each new check of those runs was
+seen to fail on a copy of the RTL broken for its case. Every fix is a change of the
+specification, because the RTL carries the change as the revision 5 patch
+and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The specification gave neither the edge at which a stray response
+       sets bit 0 nor the edge of the clear, and spoke of a set in the
+       "same core_clk cycle". A set that lands on the edge that serves the
+       clear reads as a tie to one verifier and as one cycle early to
+       another, so two benches disagree on the case the change was made
+       for.
+     - medium
+     - A response sampled at edge C sets bit 0 at C+1. The clear takes
+       effect at the third core_clk edge after the request, the one that
+       raises the core's acknowledge. A set at that edge wins, an earlier
+       one is cleared, and a read returns the bit as it stood in its own
+       serving cycle.
+     - ``test=credits`` (a stray swept from two edges before to two after
+       the serving edge, for a read and for a clear),
+       ``make link-status-netlist`` (the same sweep on the final netlist)
+   * - L2
+     - A clear that is pending when a core reset comes is served after the
+       reset and then clears an error that arrived after the reset. The
+       specification did not say so, and did not say whether a clear
+       served just before the reset runs again.
+     - medium
+     - The specification states both: a clear not yet served waits and is
+       served after the reset, and one already served is not served
+       again, because the core keeps its acknowledge through the reset.
+     - ``test=resets_core`` (clears written during and in the first
+       ``fab_clk`` cycle after a core and a network reset, and a clear
+       served just before a core reset, after which an error set after the
+       reset stays)
+   * - L3
+     - "No error is lost" claimed too much. An error between a read and the
+       following clear is cleared unseen, and errors during a core reset or
+       MBIST mode are never recorded.
+     - medium
+     - The claim is limited to a set at or after the clearing edge. The
+       specification says that errors in reset or MBIST mode are dropped
+       unrecorded, and gives the software sequence: read, and write 1 if
+       bit 0 is 1.
+     - ``test=credits`` (clears in mid-traffic with stray responses)
+   * - L4
+     - A core access had no stated latency, so a bench could not place the
+       clear's edge from ``reg_req``.
+     - medium
+     - The register map gives the handshake edge by edge: request at the
+       second ``fab_clk`` edge, two synchronizer edges, the serving cycle,
+       the acknowledge at the third ``core_clk`` edge, and ``reg_ack`` at
+       the third ``fab_clk`` edge after it.
+     - ``test=credits`` and ``make link-status-netlist``, which predict
+       the edge from the ports and check ``reg_ack`` against it
+   * - L5
+     - A DESC3 write to a full thread waits, and the port then takes no
+       other access, so LINK_STATUS can be neither read nor cleared. A lost
+       response can fill a thread this way, which hangs the port on the
+       very error that the clear reports. This holds since release 1.0.
+     - high
+     - Not changed in metal. The specification states it, tells software
+       to check THREAD_STATUS bits 12:8 before a DESC3 write, and gives the
+       recovery: ``fab_rst_n`` frees the port, and ``noc_rst_n`` drops the
+       lost read.
+     - ``test=resets_fab`` (a DESC3 write to a full thread gets no
+       acknowledge for 200 ``fab_clk`` cycles, ``fab_rst_n`` frees the
+       port, a LINK_STATUS read is then answered, and ``noc_rst_n`` drops
+       the held loads)
+   * - L6
+     - "Waits in MBIST mode" contradicted the MBIST section, in which the
+       register port's fabric side is held in reset.
+     - medium
+     - The specification treats MBIST mode as a fabric reset of the port:
+       ``reg_req`` is not sampled, and a request held through the mode
+       starts after it.
+     - ``test=mbist`` (a clear written in MBIST mode is acknowledged only
+       after the exit, and LINK_STATUS then reads 0)
+   * - L7
+     - Writes to read-only core registers were not classified.
+     - medium
+     - Writes to ID, STATUS, THREAD_STATUS and unmapped addresses are local
+       accesses with no effect, acknowledged two ``fab_clk`` edges after
+       ``reg_req``. Only DESC3 and LINK_STATUS writes are core accesses.
+     - ``test=resets_core`` (writes to THREAD_STATUS, ID and STATUS during
+       a core reset are acknowledged two edges after ``reg_req`` and change
+       nothing)
+   * - L8
+     - Section ECO readiness still called every spare inert, which revision
+       5's spare gates are not.
+     - medium
+     - The section says that the spares a change uses are listed in its
+       change list, that revision 5 uses gates of groups 0, 1, 2, 20 and
+       21 and no flop, and that the other spares stay as described.
+     - ``make spares-report`` and ``make eco-review``, which read the
+       change lists and check the used spares against them
+   * - L9
+     - "Bit 0 is already 0 when ``reg_ack`` is seen" is false when a set
+       lands on the clearing edge.
+     - low
+     - The sentence now ends "unless an error set it at or after the
+       clearing edge".
+     - ``test=credits``
+   * - L10
+     - ``reg_rdata`` in a write's acknowledge cycle was not stated, and a
+       LINK_STATUS write now takes the path that returns core reads.
+     - low
+     - ``reg_rdata`` is 0 in the acknowledge cycle of every write.
+     - ``test=credits`` (the register driver checks ``reg_rdata`` on every
+       acknowledge)
+   * - L11
+     - It was not said whether ``noc_rst_n`` resets the fabric side of a
+       LINK_STATUS write.
+     - low
+     - ``noc_rst_n`` resets the link state and the core domain only, and a
+       LINK_STATUS write waits through it as through a core reset.
+     - ``test=resets_core`` (the network reset cases)
+   * - L12
+     - Tried, no finding: a write of 0, and a write with other bits set and
+       bit 0 at 0, leave bit 0 set.
+     - none
+     - None needed.
+     - ``test=credits``, ``make link-status-netlist``
+   * - L13
+     - Tried, no finding: two clears back to back are two core accesses,
+       and a stray between them is cleared by the second.
+     - none
+     - None needed.
+     - ``test=credits``
+   * - L14
+     - Tried, no finding: a clear in the first ``fab_clk`` cycle after each
+       reset waits for the core and then clears.
+     - none
+     - None needed.
+     - ``test=resets_core``, ``test=resets_fab``
+   * - L15
+     - Tried, no finding: a clear in mid-traffic loses no descriptor,
+       credit, tag or data, and DESC0 to DESC3 keep their values.
+     - none
+     - None needed.
+     - ``test=credits`` (all traffic then completes and is checked)
+   * - L16
+     - Tried, no finding: ID and IDCODE read 0x5D444301 (revision 5),
+       from the same tie pairs.
+     - none
+     - None needed.
+     - ``test=tap``, ``test=resets_fab``, ``test=mbist``, ``test=shift``,
+       ``make link-status-netlist``, ``make revision-ties``
+   * - L17
+     - Tried, no finding: a LINK_STATUS write never waits for room in a
+       thread queue, because it submits nothing.
+     - none
+     - None needed.
+     - ``test=resets_fab`` (a LINK_STATUS write while its thread is full is
+       acknowledged in 4 edges, and the thread's pending count stays 16)
