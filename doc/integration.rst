@@ -586,12 +586,44 @@ and the timing checks on that folder against the base::
     make eco ECO_BASE=build/top ECO_LIST=changes.eco ECO_BUILD=build/eco/fix THREADS=4
     make eco-signoff ECO_BASE=build/top ECO_LIST=changes.eco ECO_BUILD=build/eco/fix
 
-The base must be the released layout, not a rebuild: the run record of the
-release gives the SHA-256 of its ``final.def`` and ``final.gds``, which you
-compare with the base before the first change.
+The base must be the released layout. The run record of the release gives
+the SHA-256 of its ``final.def`` and ``final.gds``, which you compare with
+the base before the first change.
 
 The scan chains keep their order. A spare flop that takes over part of a
 register's fan-out stays at its place in its chain, so the chain file stays
 valid, and its ``QN`` drives both the next flop of the chain and the moved
 loads. The scan patterns must be generated again, because a spare flop in
 use no longer captures 0.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the first such change: revision 5, in which a LINK_STATUS
+write clears bit 0 (*Blackcap-MDC interface*, section Register map). Its
+change list is ``eco/revision_5.eco``, and ``make final-top`` builds the
+released top from it in three steps:
+
+#. ``make eco-base`` takes the files of release 1.3's commit (``a1ead88``)
+   with ``git archive`` into ``build/base/src`` and runs that tree's own
+   ``make final-top``, with its own RTL, scripts and build folder. It then
+   compares the rebuilt ``final.def`` and ``final.gds`` with the SHA-256 of
+   run r15 and stops if either differs. The GDS merge orders instances by
+   the paths it is given, so the base must be built from inside its tree,
+   as the release was, to give the same file.
+#. The ECO stage applies the change list to the base's ``final.odb`` and
+   writes ``build/top/final.*``, with the SPEF of OpenROAD's extraction.
+#. The GDS merge writes ``build/top/final.gds``.
+
+A clean checkout therefore needs only its git history to reach the base.
+The base build takes about 13 min with ``THREADS=8`` and the change under
+a minute. ``make next-top`` lays the new RTL out from synthesis in a tree
+of its own (``build/next``), as the next full revision would start. It is
+not part of the release.
+
+Of the hand-off views, release 1.4 keeps the top's LEF and both pin orders
+of release 1.3, and replaces the top's GDS, netlist, SPEF and Liberty.
+``make handoff`` checks both by SHA-256 against release 1.3's hand-off
+(``checks/base.txt``). The partition's routed DEF and GDS equal release
+1.3's, and its SPEF and Liberty changed with the extraction (run r16).
+
