@@ -218,7 +218,7 @@ shift least significant bit first.
      - 0b0001
      - identification
      - 32
-     - 0x4D444301
+     - 0x5D444301
      - nothing else
    * - MBIST_RUN
      - 0b1000
@@ -408,7 +408,7 @@ first bit first.
      - Run-Test/Idle, through Shift-DR, Run-Test/Idle
      - 1 0 0, then 31 times 0 and one 1, then 1 0
      - 0
-     - 0x4D444301 in the 32 shift cycles, starting 1 0 0 0 0 0 0 0
+     - 0x5D444301 in the 32 shift cycles, starting 1 0 0 0 0 0 0 0
    * - load MBIST_RUN
      - Run-Test/Idle, through Shift-IR, Run-Test/Idle
      - 1 1 0 0, 0 0 0 1, 1 0
@@ -528,6 +528,54 @@ after power-up, where the failure reads as follows.
 
    XCHECK FAIL power-up, clocks running: noc_rd_valid unknown at 7.4 ns, its flops in reset from 7.3 ns
 
+LINK_STATUS clear on the netlists
+---------------------------------
+
+``make link-status-netlist`` runs the final top netlist with the final
+partition netlist and drives them through their ports alone, so the test
+also runs on the netlist of a metal-only change. It is part of ``make
+tests``. After a reset of every domain it sets LINK_STATUS bit 0 with a
+response for a tag that is not in flight, clears it with a write of 1, sets
+it again and checks that a write of 0 leaves it set.
+
+The clear is then repeated eight times with a stray response whose capture
+edge (the ``core_clk`` edge that samples ``noc_rsp_valid`` high) moves from
+4 cycles before the first edge of the clear's serving cycle to 3 cycles
+after it. A response captured before that edge is cleared (c), and one
+captured at it or later leaves bit 0 set (S), so the sweep must give
+``ccccSSSS``. Every write must raise ``reg_ack`` at the third ``fab_clk``
+edge after the clear's core edge, and every response must return its credit
+in the cycle after capture. No LINK_STATUS write may submit a descriptor or
+send a request. The test ends by reading ID through the register port and
+IDCODE through the TAP, both 0x5D444301.
+
+``make link-status-netlist-case`` runs the same bench on the release 1.3
+top netlist (``LINK_STATUS_BAD_TOP``, by default that of the rebuilt base),
+which has revision 4 and no clear. The bench must run to its end and fail.
+On that netlist it failed 18 of its 39 checks: the clear, the ``reg_ack``
+edge of every write, the four offsets before the clear, the sweep pattern,
+ID and IDCODE.
+
+Hand-off against release 1.3
+----------------------------
+
+A metal-only change leaves the top's abstract and pin order as they were,
+and replaces its layout and everything extracted from it. ``make handoff``
+therefore writes ``checks/base.txt``, which compares files of the hand-off
+folder with release 1.3's hand-off (run r15) by SHA-256 and joins the
+verdict of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - must equal release 1.3
+     - must differ from release 1.3
+   * - the top's LEF, and the pin orders of the top and of the partition
+     - the top's GDS, netlist, SS SPEF and Liberty at SS, TT and FF
+
+``make handoff-base-case`` gives the check the base's own GDS as a replaced
+view, which it must fail.
+
 Running the checks
 ------------------
 
@@ -576,6 +624,12 @@ Results go to ``build/tests/`` and ``build/flat/``.
      - both tie cells of each revision bit in the final netlist, the value
        they give, the TAP and register port registers that each bit reaches,
        and at most 5 um between the cells of a pair in the DEF
+   * - ``make link-status-netlist``
+     - the LINK_STATUS clear, a write of 0, the sweep of a stray response
+       around the clear and the ID on the final netlists
+   * - ``make handoff``
+     - among its checks, the top's hand-off views against release 1.3 by
+       SHA-256 (``checks/base.txt``)
    * - ``make eco-review``, ``make eco-review-database``
      - the spares and the revision field against the documents: a
        gate-level bench of the final top through reset, functional use,
@@ -636,6 +690,12 @@ Each figure is given once, in this table, with the run that produced it.
      - 31 of 31 checks on the netlist, the layout and the gate-level bench,
        and 2 of 2 in the database
      - r15 (``make eco-review``, ``make eco-review-database``)
+   * - LINK_STATUS clear on the final netlists
+     - see run r16
+     - r16 (``make link-status-netlist``)
+   * - top's hand-off views against release 1.3
+     - see run r16
+     - r16 (``make handoff``, ``checks/base.txt``)
    * - mutants caught, partition
      - 28 of 30 over all modules, 20 of 20 in control logic, with the
        extra bench; 26 of 30 and 20 of 20 by the release bench alone
