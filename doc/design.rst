@@ -701,6 +701,64 @@ cell to the other. ``make revision-ties`` checks the final netlist and
 layout: both cells of each pair, the value that each bit reads, the TAP's and
 the register port's registers behind it, and at most 5 um between the cells.
 
+Revision 5
+~~~~~~~~~~
+
+Release 1.4 is revision 5, the release 1.3 top with the change list
+``eco/revision_5.eco`` applied in metal. It lets a LINK_STATUS write with bit
+0 at 1 clear the link error. The nets named in the list are those of the
+release 1.3 netlist.
+
+On the fabric side of the register port, group 0 changes the decode. A
+LINK_STATUS write becomes a core access, and DESC3 is loaded on the core's
+acknowledge only for a DESC3 write. On the core side, group 1 takes a
+LINK_STATUS write out of the push term and adds it to the acknowledge term.
+The write is then acknowledged when it is served and queues nothing.
+
+The clear is made in the core domain, also in group 1, from
+``request_sync``, the core's acknowledge and the request fields that the
+fabric side holds (``request_write``, ``request_addr`` == 6, and
+``mem_stride[0]``, which is ``request_desc[13]`` and carries bit 0 of the
+write data). The core reset is left out of the gate, because the link
+error's own next state applies it, and this keeps the reset tree off the
+path. The address enters last, through ``request_addr[3:0]`` != 6. Group 1's
+buffer drives the clear up the spine through the buffers of groups 20 and 21
+to the network port at the north edge, about 190 um. There group 2 makes the
+link error's hold term ``link_error & !clear``, so a set in the clear's cycle
+still wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares used
+     - function
+   * - 0
+     - 2 ``AO22x1``, 1 ``NAND2x1``, ``TIEHIx1``
+     - LINK_STATUS write as a core access, DESC3 loaded only by a DESC3
+       write
+   * - 1
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AO22x1``, 2 ``AOI22x1``,
+       1 ``OAI22x1``, 1 ``BUFx2``, ``TIEHIx1``, ``TIELOx1``
+     - push and acknowledge terms, the clear, its first buffer
+   * - 2
+     - 1 ``NOR2x1``
+     - hold term of the link error
+   * - 20, 21
+     - 1 ``BUFx2`` each
+     - the clear up the spine
+
+Revision bit 0 (IDCODE bit 28) is moved from its tie-low to its tie-high,
+which steps the field from 0x4 to 0x5. No spare flop is used, and the scan
+chains are unchanged.
+
+The request fields reach the clear over the existing crossing of the
+register port's handshake into ``core_clk``. Sign-off lists it as a
+qualified crossing from ``u_reg_port.u_fab.request_desc``,
+``request_write`` and ``request_addr``, whose reason now names the
+LINK_STATUS clear, and the existing max delay of one ``core_clk`` period from
+those fields bounds the path. The change adds no timing exception.
+
 Budgets
 -------
 
