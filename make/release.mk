@@ -46,8 +46,10 @@ $(release.files) &: $(BUILD)/top/eco.stamp $(base.top)/final.gds
 $(BUILD)/top/final.gds: $(BUILD)/top/final.def flow/gds.py
 	$(call run-gds,top,$(top.design))
 
-# The release's placement is the base's
+# The release's placement is the base's. The new RTL's netlist still comes
+# from synthesis, since sign-off proves the changed top equal to it.
 top.placed := $(base.top)/detail_place.odb
+final-top: $(BUILD)/top/synth.v
 
 # The next full revision: the committed files of this checkout laid out from
 # synthesis, in a tree of its own, so that its chain and pin files stay there
