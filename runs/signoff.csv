@@ -23,16 +23,16 @@ blackcap_mdc,bench_write_beats_per_cycle,1
 blackcap_mdc,cell_area_um2,5504.01
 blackcap_mdc,core_area_um2,69201.1
 blackcap_mdc,die_area_um2,70394.7
-blackcap_mdc,excepted_endpoints,8976
+blackcap_mdc,excepted_endpoints,8978
 blackcap_mdc,exceptions,29
-blackcap_mdc,hold_slack_ns,0.004624
+blackcap_mdc,hold_slack_ns,0.004609
 blackcap_mdc,max_delays_ns,33.437
 blackcap_mdc,period_ns,0.937
-blackcap_mdc,power_mw,258.177
-blackcap_mdc,setup_slack_ns,0.045014
-blackcap_mdc,synth_cells,29282
-blackcap_mdc,timed_endpoints,70693
-blackcap_mdc,wire_length_um,497493
+blackcap_mdc,power_mw,258.174
+blackcap_mdc,setup_slack_ns,0.045185
+blackcap_mdc,synth_cells,28973
+blackcap_mdc,timed_endpoints,70691
+blackcap_mdc,wire_length_um,498041
 mdc_quadrant,bench_fab_rd_per_fab_cycle,1
 mdc_quadrant,bench_fab_wr_per_fab_cycle,1
 mdc_quadrant,bench_ld_beats_per_core_cycle,1
