@@ -34,14 +34,20 @@ def copy_with_sum(source, target):
 
 def check_set(source, design):
     """Give the reasons why the level's files do not form one finished layout."""
-    problems = [f"{source / name} is missing" for name in FILES + ["finish.odb"] if not (source / name).exists()]
+    # A layout run writes finish.odb last, and the metal-only ECO stage its
+    # log's last result line. The newer of the two made the files.
+    written = [name for name in ("finish.odb", "eco.log") if (source / name).exists()]
+    marker = max(written, key=lambda name: (source / name).stat().st_mtime_ns) if written else "finish.odb"
+    problems = [f"{source / name} is missing" for name in FILES + [marker] if not (source / name).exists()]
     if problems:
         return problems
-    mtime = {name: (source / name).stat().st_mtime_ns for name in FILES + ["finish.odb"]}
+    mtime = {name: (source / name).stat().st_mtime_ns for name in FILES + [marker]}
 
-    # Require a finished run, which writes finish.odb last
-    if mtime["finish.odb"] < mtime["final.odb"]:
-        problems.append("finish.odb is older than final.odb, so a finish run is under way or failed")
+    # Require a finished run
+    if marker == "eco.log" and "result eco: done" not in (source / marker).read_text(errors="replace"):
+        problems.append("eco.log has no result line of a finished ECO stage")
+    if mtime[marker] < mtime["final.odb"]:
+        problems.append(f"{marker} is older than final.odb, so a run is under way or failed")
     for name in ["final.def", "final.v"] + [f"final_{corner}.spef" for corner in ("SS", "TT", "FF")]:
         if abs(mtime[name] - mtime["final.odb"]) > 3600e9 or mtime[name] < mtime["final.odb"] - 60e9:
             problems.append(f"{name} was not written by the run that wrote final.odb")
