@@ -457,10 +457,10 @@ four partitions.
 
 Run ``make handoff THREADS=4`` from the repository's root once both levels
 have finished routing. The target never starts a layout stage. It stops
-with an error when a level's ``finish.odb`` is older than its ``final.odb``
-(a finish run under way), or, for a top made by the ECO stage, when the
-stage's log is older than ``final.odb`` or has no line of a finished run, or its ``final.gds`` is older than its
-``final.def``, and it waits and tries again when a file changes while it is
+with an error when a level's final files are not those of one finished
+run: ``finish.odb`` older than ``final.odb`` (a finish run under way), for a
+top made by the ECO stage a log older than ``final.odb`` or without the
+stage's last result line, or ``final.gds`` older than ``final.def``. It waits and tries again when a file changes while it is
 copied. A second run copies only what changed and remakes only the views
 that depend on it, so you can run it again after a level is rebuilt. The
 target fails when a check fails: a Liberty file that ``sta`` cannot read, a
