@@ -75,9 +75,13 @@ flat.blocks := u_quad0 u_quad1 u_quad2 u_quad3
 flat.block_clocks = $(quad.clocks)
 
 .PHONY: flat-timing clock-report
-flat-timing: $(BUILD)/top/final.v $(BUILD)/quad/final.v
+# Neither target remakes a level: the flat scripts check their inputs and
+# name each one that is missing. Since the released top is made from its
+# base, a netlist prerequisite here would rebuild the base in a copy of the
+# project that lacks the base's large files, as sign-off's faults run.
+flat-timing:
 	$(call run-flat,flat_timing,$(modes))
-clock-report: $(BUILD)/top/final.v $(BUILD)/quad/final.v
+clock-report:
 	$(call run-flat,clock_report,func)
 
 # Whole sign-off of both levels, then the project's own checks on the final
