@@ -406,106 +406,14 @@ and 1.75% on VSS (``u_quad2``), which meets the 1.90% target of release
 1.3. The top's power at the peak is 258.18 mW, with its 609 spare cells and
 645 hold cells (run r15).
 
-SRAM clock gating
------------------
-
-The kit's SRAM views charge about 1.345 pJ on every rising and falling edge
-of ``wclk``, ``rclk`` and ``clk``, with no condition on the enable, so an
-SRAM port clocked without an access costs as much as one that is used. In
-release 1.2 each SRAM port is clocked through a gate that its access in the
-cycle opens (*Blackcap-MDC design specification*, section SRAM clock gates).
-At the peak every load SRAM is written and every store SRAM read in each
-``core_clk`` cycle, so the saving comes from the fabric ports, each of which
-touches one of its four SRAMs in a ``fab_clk`` cycle, and at the top from
-the staging and queue SRAMs, which the peak window hardly uses. The tracker
-SRAM is read and written in almost every cycle of the window, so its gates
-save little there.
-
-The tables give each level's own cells, summed from the sign-off power
-table by ``scripts/power_breakdown.py``. The specification's SRAM figures
-and, at the top, the partitions come on top of them.
-
-.. list-table:: Partition at the peak by group, TT (mW)
-   :header-rows: 1
-
-   * - group
-     - release 1.1
-     - release 1.2
-     - change
-   * - SRAM macros (Liberty)
-     - 32.94
-     - 26.49
-     - -6.44
-   * - SRAM clock gates
-     - 0
-     - 0.13
-     - +0.13
-   * - clock tree
-     - 1.64
-     - 1.50
-     - -0.13
-   * - hold cells
-     - 0.13
-     - 0.26
-     - +0.14
-   * - other cells
-     - 11.35
-     - 11.22
-     - -0.13
-   * - total of the cells and macros
-     - 46.06
-     - 39.61
-     - -6.44
-
-.. list-table:: Top at the peak by group, its own cells, TT (mW)
-   :header-rows: 1
-
-   * - group
-     - release 1.1
-     - release 1.2
-     - change
-   * - SRAM macros (Liberty)
-     - 14.87
-     - 6.35
-     - -8.53
-   * - SRAM clock gates
-     - 0
-     - 0.03
-     - +0.03
-   * - clock tree
-     - 4.51
-     - 4.72
-     - +0.21
-   * - hold cells
-     - 1.31
-     - 0.59
-     - -0.72
-   * - other cells
-     - 17.78
-     - 17.81
-     - +0.03
-   * - total of the cells and macros
-     - 38.47
-     - 29.50
-     - -8.96
-
-The four partitions add 216.06 mW (four at 54.01 mW) against 241.82 mW, and
-the specification's SRAM figures 12.80 mW at both releases. At the top the
-staging SRAMs saved most: a beat goes straight to the network port while the
-staging is empty, so in the peak window they are hardly accessed.
-
-The partition's hold cells grew, because the fabric-side SRAMs, clocked
-through the clock mux and then their gates, are clocked after the fabric
-port's registers, and their inputs take hold cells. At the top the hold
-cells fell with the network inputs' repair (see *Blackcap-MDC design
-specification*, section Clock trees, and run r14).
-
-A cell inside a partition sees the partition's drop on top of the top's
-drop at that partition's pins, and the two added must stay within 2.4%.
-At the peak the top's drop at the partitions' pins is at most 1.66% on VDD
-and 1.96% on VSS (``u_quad1`` and ``u_quad2``), so a cell inside a
-partition sees at most 1.87% and 2.14%. In MBIST mode the same sums are
-2.02% and 2.35%.
+Release 1.4 changes the top in metal alone, so its cells, grid and hold
+cells are release 1.3's. The 15 spare gates that the change puts to use
+switch only on register accesses and the rare link error, and the
+partition's SPEF now comes from sign-off's extraction. In run r16 the top
+draws 258.17 mW at the peak, 202.64 mW in MBIST mode and 103.34 mW in
+shift, and its worst drop is 1.49% on VDD and 1.75% on VSS at the
+partitions' pins, as in run r15. The partition draws 54.01 mW, 41.16 mW and
+21.29 mW, with at most 0.169% of drop.
 
 Test modes
 ----------
