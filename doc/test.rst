@@ -653,7 +653,7 @@ Each figure is given once, in this table, with the run that produced it.
      - run
    * - scan shift through all 64 chains of the final netlists
      - each chain shifts with its length and polarity
-     - r15 (``make tests``)
+     - r16 (``make tests``)
    * - MBIST from the TAP on the final netlists
      - done set and all 36 fail bits 0; done read at a capture 2,679
        ``core_clk`` cycles after Update-IR of MBIST_RUN and not at 2,529
@@ -668,33 +668,38 @@ Each figure is given once, in this table, with the run that produced it.
      - r13 (``make mbist-mask``)
    * - four-state reset check
      - 1,389 checks passed, 0 failed
-     - r15 (``make reset-xcheck``)
+     - r16 (``make reset-xcheck``)
    * - SLVT share of the final netlists
      - 0.1% (partition, 11 cells), 4.5% (top)
-     - r15 (``make vt-share``)
+     - r16 (``make vt-share``)
    * - slack in the shift, capture and MBIST modes
      - passed at SS and FF in all four modes at both levels (84 items at
        the top)
      - r13 (sign-off slack)
    * - flat timing across both levels, all modes
-     - setup +27.0 ps (SS), hold +6.7 ps (FF)
-     - r15 (``make flat-timing``)
+     - setup +44.8 ps (SS), hold +4.6 ps (FF), on the SPEF of sign-off's
+       extraction of both levels
+     - r16 (``make flat-timing``)
    * - spare groups of the final top
-     - 29 groups of the one mix, inputs on their ties, outputs open, flops
-       on ``core_clk`` and the chains; 609 cells, 63.4 um2
-     - r15 (``make spares-report``)
+     - 29 groups of the one mix, flops on ``core_clk`` and the chains; 609
+       cells, 63.4 um2; the 45 pin moves of ``eco/revision_5.eco`` where the
+       list puts them, and every other spare input on its tie and output
+       open
+     - r16 (``make spares-report``)
    * - revision ties of the final top
-     - 4 of 4 bits, value 0x4, pairs 0.16 um apart
-     - r15 (``make revision-ties``)
+     - 4 of 4 bits, value 0x5, pairs 0.16 um apart
+     - r16 (``make revision-ties``)
    * - review of the spares and the revision field
-     - 31 of 31 checks on the netlist, the layout and the gate-level bench,
+     - 32 of 32 checks on the netlist, the layout and the gate-level bench,
        and 2 of 2 in the database
-     - r15 (``make eco-review``, ``make eco-review-database``)
+     - r16 (``make eco-review``, ``make eco-review-database``)
    * - LINK_STATUS clear on the final netlists
-     - see run r16
-     - r16 (``make link-status-netlist``)
+     - 39 of 39 checks, pattern ``ccccSSSS``, ID and IDCODE 0x5D444301;
+       18 of 39 fail on release 1.3's netlist
+     - r16 (``make link-status-netlist``, ``link-status-netlist-case``)
    * - top's hand-off views against release 1.3
-     - see run r16
+     - 11 of 11: LEF and both pin orders equal, GDS, netlist, SS SPEF and
+       the three Liberty views replaced
      - r16 (``make handoff``, ``checks/base.txt``)
    * - mutants caught, partition
      - 28 of 30 over all modules, 20 of 20 in control logic, with the
