@@ -217,11 +217,13 @@ says = "error: missing inputs: build/quad/final_TT.spef"
 needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
 release = true
 
-# Drop the first 20 nets of the partition's SS parasitics, 80 drivers in the
-# four copies
+# Drop 20 nets of the partition's SS parasitics, 80 drivers in the four
+# copies. The extraction lists the partition's port nets first, and a port
+# net is annotated in the flat netlist by the top's parasitics as well, so
+# the nets dropped are internal ones (the 1,001st to the 1,020th).
 [[fault]]
 name = "flat_spef_unannotated"
-build = "awk '/^[*]D_NET/ { nets++; skip = nets <= 20 } skip && /^[*]END/ { skip = 0; next } !skip' build/quad/final_SS.spef > build/quad/final_SS.spef.cut && mv build/quad/final_SS.spef.cut build/quad/final_SS.spef"
+build = "awk '/^[*]D_NET/ { nets++; skip = nets > 1000 && nets <= 1020 } skip && /^[*]END/ { skip = 0; next } !skip' build/quad/final_SS.spef > build/quad/final_SS.spef.cut && mv build/quad/final_SS.spef.cut build/quad/final_SS.spef"
 command = "make flat-timing"
 says = "80 unannotated"
 needs = ["build/top/final.v", "build/quad/final.v", "build/top/final_*.spef", "build/quad/final_*.spef"]
