@@ -448,9 +448,10 @@ four partitions.
      - ``tests/mbist_netlist/run.py`` on the copied netlists, then
        ``scripts/handoff_mbist.py``
    * - checks
-     - ``checks/views.txt``, ``checks/sdc.txt``, ``checks/dft.txt``
+     - ``checks/views.txt``, ``checks/sdc.txt``, ``checks/dft.txt``,
+       ``checks/base.txt``
      - ``scripts/handoff_check_views.py``, ``handoff_sdc_check.py``,
-       ``handoff_check_dft.py``
+       ``handoff_check_dft.py``, ``handoff_check_base.py``
    * - manifest
      - ``MANIFEST.csv``
      - ``scripts/handoff_manifest.py``
