@@ -271,3 +271,45 @@ core (macros and taps aside).
      - 0
      - 37,712
      - 5,504.0
+   * - `r16 <r16_release_1_4.rst>`_
+     - top
+     - metal-only change of release 1.3 (first list), sign-off slack
+       failed on the clear's path
+     - sign-off -43.9
+     - -43.9
+     - +4.6 (FF)
+     - 0
+     - 
+     - 37,712
+     - 5,504.0
+   * - `r16 <r16_release_1_4.rst>`_
+     - top
+     - ``make next-top``: the new RTL from synthesis, routed (not released)
+     - flow +58.3
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 
+     - 37,331
+     - 
+   * - `r16 <r16_release_1_4.rst>`_
+     - partition
+     - fresh clone of 41d552e, SIGNOFF PASS (recording and release runs)
+     - sign-off +93.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 20,058
+     - 2,729.2
+   * - `r16 <r16_release_1_4.rst>`_
+     - top
+     - the same clone, revision 5 on the rebuilt base, SIGNOFF PASS in
+       the recording run; release run passed at 6284ab9 after two fixes
+     - sign-off +45.2
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 37,712
+     - 5,504.0
