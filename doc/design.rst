@@ -47,7 +47,9 @@ Units
    * - ``thread_seq``
      - top
      - 16 queues of 16 descriptors in ``sram_1p_256x128``, ordering rules,
-       round-robin pick, completion
+       round-robin pick, completion. A candidate that finds its output
+       register taken keeps a claim on it, and claims are served in
+       round-robin order from the thread after the last start there
    * - ``reg_port``
      - top
      - register port, descriptor assembly, handshake to the core domain
@@ -223,11 +225,13 @@ its beat is not valid.
      - in
      - 1
      - MBIST mode flag, synchronized inside into ``core_clk`` and ``fab_clk``.
-       Selects ``core_clk`` for the fabric-side SRAM clocks
+       Stops the fabric ports and, once they have drained, selects
+       ``core_clk`` for the fabric-side SRAM clocks
    * - ``bist_start``
      - in
      - 1
-     - ``core_clk`` pulse from ``mbist_ctrl`` that starts the test
+     - ``core_clk`` pulse from ``mbist_ctrl`` that starts the test. Held
+       inside until the SRAMs are on the BIST side
    * - ``bist_done``
      - out
      - 1
@@ -401,14 +405,52 @@ The core functional reset is the OR of ``core_rst_n`` low, ``noc_rst_n`` low
 and MBIST mode, each synchronized into ``core_clk``. The link state (credit
 counters and tags in flight in ``noc_port``) uses ``noc_rst_n`` alone. The
 fabric functional reset is ``fab_rst_n`` low or MBIST mode synchronized into
-``fab_clk``.
+``fab_clk``. A fabric port's ready output is its ready register ANDed with the
+partition's synchronized fabric reset, so that it is low from the edge at
+which the port's logic is in reset and every accepted write reaches the
+store buffer.
+
+Each partition moves its fabric-side SRAM ports between the fabric and the
+BIST engine in a fixed order, so that no transfer is lost and the clock muxes
+switch with every enable behind them low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - signal
+   * - the fabric ports stop (``fab_qN_*_ready`` low one edge later)
+     - ``fab_clk``
+     - ``bist_fab``, the flag synchronized
+   * - the ports' last transfers clock their SRAMs, two edges after the flag
+     - ``fab_clk``
+     - ``bist_drained``
+   * - the SRAM clock muxes, SRAM selects and comparator gate move to the
+       BIST side, and the held ``bist_start`` is let through
+     - ``core_clk``
+     - ``sram_bist``, set from ``bist_drained`` synchronized and the flag
+   * - when the flag falls, the engine's enables close
+     - ``core_clk``
+     - ``bist_core``, the flag synchronized
+   * - one edge later the SRAMs return to the fabric side
+     - ``core_clk``
+     - ``sram_bist``
+   * - the fabric ports restart once the select is back
+     - ``fab_clk``
+     - ``sram_bist`` synchronized
+
+The select returns before the partition's core logic leaves the reset that
+MBIST mode holds, since that reset is synchronized twice, at the top and
+again in the partition.
 
 Read data of a load SRAM feeds the fabric read port (``fab_clk``) and the BIST
-comparator (``core_clk``). Each path passes a gate opened by the MBIST flag
-synchronized into its own clock. The comparator's gate is opened by the flag
-and the fabric port's by its inverse. In every mode one of the two is held by
-case analysis, and the SRAM read data forms no unsynchronized crossing. Store
-SRAM read data is gated the same way (``core_clk`` in both uses).
+comparator (``core_clk``). Each path passes a gate, and the gates are opened
+by the SRAM select in the clock of each path: the comparator's by
+``sram_bist`` and the fabric port's by the inverse of its ``fab_clk`` copy. In
+every mode both are held by case analysis, and the SRAM read data forms no
+unsynchronized crossing. Store SRAM read data is gated the same way
+(``core_clk`` in both uses).
 
 Memories
 --------

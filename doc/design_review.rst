@@ -318,22 +318,28 @@ design specification and the plan of the change.
      - None needed. The gating checks are timed at SS and FF in every mode.
      - sign-off ``slack`` (gating setup and hold)
    * - G5
-     - When the MBIST flag changes, the clock mux switches while a fabric
-       access may hold a fabric-side gate open, and a short pulse could
-       reach the macro.
-     - low
-     - None. The mux and its select are as before, and without the gates the
-       pulse reached the macro in every case. The gate's enable switches to
-       the BIST engine's, which is low until the engine starts, on the same
-       synchronized flag as the mux.
-     - ``test=mbist``, MBIST on the final netlists. Entry during fabric
-       traffic is not simulated.
+     - When the MBIST flag changes, the clock mux switches the fabric-side
+       SRAM clocks between fab_clk and core_clk. The mux can cut a pulse of
+       any width at the eight SRAM clock pins of a partition, and a fabric
+       transfer taken near the change is done on the wrong clock or lost.
+     - high
+     - The fabric ports stop on the partition's fab_clk copy of the flag,
+       and the select (``sram_bist``) moves the SRAM clocks and selects only
+       after the ports' last transfers have clocked their SRAMs. The BIST
+       engine starts only once the select has moved. When the flag falls,
+       the engine's enables close on the core_clk copy, the select returns
+       one edge later, and the ports restart only once its fab_clk copy is
+       back. The mux therefore switches with every enable behind it low, and
+       a cut pulse stops at the closed clock gates.
+     - ``test=mbist`` (fabric reads and writes of every quadrant through
+       entry and exit), partition ``test=mbist``, MBIST on the final
+       netlists
    * - G6
-     - In test mode the clock mux select is a scan flop, so shift could move
-       the fabric-side gates between clocks.
+     - In test mode a shifted clock mux select would move the fabric-side
+       gates between clocks.
      - low
-     - None. Shift runs both clocks at the same period, and the select and
-       mux are as before.
+     - The select (``sram_bist``) stays off the scan chains, as the
+       synchronizers do, and holds its value in shift.
      - ``make scan-shift-quad``, ``make scan-shift-top``
    * - G7
      - Power follows activity once the clocks are gated, so a workload that

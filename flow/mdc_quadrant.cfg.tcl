@@ -101,6 +101,8 @@ set place(repair_timing) 0
 # Scan stitch: chains by clock domain and then by place, with a lockup latch
 # where a chain passes from one clock to the next. Synchronizers stay off the
 # chains, since a scan path out of a first stage would break the synchronizer.
+# So does the MBIST switch's SRAM select, because a shifted select would swap
+# the SRAM clocks during shift.
 set scan(chains) 9
 set scan(in_port) scan_in
 set scan(out_port) scan_out
@@ -109,7 +111,8 @@ set scan(flops) SDFH*
 set scan(clocks) {core_clk fab_clk}
 set scan(exclude) {
     u_core_rst_sync.* u_fab_rst_sync.* u_bist_rst_sync.*
-    u_bist_core_sync.* u_bist_fab_sync.*
+    u_bist_core_sync.* u_bist_fab_sync.* u_bist_drained_sync.* u_sram_bist_sync.*
+    sram_bist*
 }
 set scan(lockup_cell) DLLx1_ASAP7_75t_R
 set scan(port_buffer) BUFx4_ASAP7_75t_R

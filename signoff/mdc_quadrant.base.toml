@@ -91,6 +91,16 @@ from = ["bist_mode"]
 to = ["u_bist_core_sync.stage1", "u_bist_fab_sync.stage1"]
 reason = "the MBIST flag passes a two-flop sync_cell into each clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_drained"]
+to = ["u_bist_drained_sync.stage1"]
+reason = "the flag that the fabric ports have stopped and drained passes a two-flop sync_cell into core_clk"
+
+# The SRAM select also passes a sync_cell (u_sram_bist_sync) back into
+# fab_clk, but every mode holds the select by case analysis, so that path
+# forms no crossing
+
 # In test mode each reset_sync passes its port straight to the flops, and
 # the tester holds the resets still around every capture
 [[crossing]]

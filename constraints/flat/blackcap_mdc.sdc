@@ -7,9 +7,9 @@
 set mbist_flag [expr {$sdc_mode eq "mbist"}]
 
 foreach partition {u_quad0 u_quad1 u_quad2 u_quad3} {
-    # Hold the MBIST flag synchronizers at the flag of the mode. The routed
-    # flops show the flag inverted at QN.
-    foreach register {u_bist_core_sync.stage2 u_bist_fab_sync.stage2} {
+    # Hold the SRAM select and its fab_clk copy at the flag of the mode. The
+    # routed flops show the flag inverted at QN.
+    foreach register {sram_bist u_sram_bist_sync.stage2} {
         set_case_analysis [expr {!$mbist_flag}] [get_pins $partition/$register*/QN]
     }
 

@@ -29,13 +29,15 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Hold both MBIST flag synchronizers at the flag of the mode. bist_core
-# selects the fabric-side SRAM clocks and opens the comparators' gate, and
-# bist_fab shuts the fabric read port's gate, so in every mode one reader of
-# each SRAM is held off. A mapped flop shows the flag inverted at QN, where
-# synthesis names the register's own output.
+# Hold the SRAM select and its fab_clk copy at the flag of the mode.
+# sram_bist selects the fabric-side SRAM clocks and opens the comparators'
+# gate, and its copy shuts the fabric read port's gate, so in every mode one
+# reader of each SRAM is held off. The states between, where the two differ,
+# last only while the fabric ports are stopped and drained and the BIST
+# engine is idle, and no mode times them. A mapped flop shows the flag
+# inverted at QN, where synthesis names the register's own output.
 proc hold_mbist_flags {flag} {
-    foreach register {u_bist_core_sync.stage2 u_bist_fab_sync.stage2} {
+    foreach register {sram_bist u_sram_bist_sync.stage2} {
         if {[get_property [lindex [get_cells $register*] 0] ref_name] eq "register"} {
             # Hold the register at the flag
             set_case_analysis $flag [get_pins $register*/Q]

@@ -10,6 +10,14 @@ set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]
 # arrival
 set_false_path -hold -from [get_ports {core_rst_n bist_rst_n bist_mode fab_rst_n}]
 
+# MBIST switch synchronizers
+set first_stages [get_pins {u_bist_drained_sync.stage1*/D u_sram_bist_sync.stage1*/D}]
+# Bound the drained flag into core_clk and the SRAM select back into fab_clk
+# by a core_clk period, the fastest clock at either first stage
+set_max_delay -ignore_clock_latency $core_period -to $first_stages
+# Leave hold out at the first stages, which take any arrival
+set_false_path -hold -to $first_stages
+
 # Keep the MBIST gates on the load SRAM read data as cells of their own, so
 # that the held flags cut the paths at them. Synthesis would otherwise fold
 # each gate into the comparators or the read mux, where the timer no longer

@@ -10,8 +10,9 @@ module clock_mux (
 
   // Build the mux from kit cells. A mapped mux can add a consensus term that
   // keeps both clocks live whatever the select holds, which defeats case
-  // analysis. The select changes only while the logic on both clocks is held
-  // in reset.
+  // analysis. The gate can cut a pulse short when the select changes, so the
+  // select changes only while every SRAM port behind the mux has its enable
+  // low, and the cut pulse stops at the closed clock gates.
   INVx1_ASAP7_75t_R u_select_inv (
     .A (select),
     .Y (select_n)

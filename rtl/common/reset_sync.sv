@@ -3,10 +3,10 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic synced_n
 );
 
-  logic synced_n;
   logic test_mode_n;
 
   // Synchronize assertion and release alike, so that flops that stay live

@@ -2,7 +2,10 @@
 module fab_rd_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         bist_mode,
+  input  logic         rst_synced_n,
+  input  logic         test_mode,
+  input  logic         stop,
+  input  logic         bist_sel,
   output logic         fab_rd_ready,
   input  logic         fab_rd_en,
   input  logic [8:0]   fab_rd_addr,
@@ -13,6 +16,7 @@ module fab_rd_port (
   input  logic [63:0]  sram_rd_data [4]
 );
 
+  logic        accepting;
   logic        request;
   logic [8:0]  request_addr;
   logic        reading;
@@ -20,14 +24,17 @@ module fab_rd_port (
   logic [63:0] selected;
   logic [63:0] gated;
 
-  // Refuse reads in reset and in MBIST mode
+  // Refuse reads in reset and while stopped for MBIST mode, as the write
+  // port does
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_rd_ready <= 1'b0;
+      accepting <= 1'b0;
     end else begin
-      fab_rd_ready <= !bist_mode;
+      accepting <= !stop;
     end
   end
+
+  assign fab_rd_ready = accepting && (rst_synced_n || test_mode);
 
   // Register the accepted read
   always_ff @(posedge clk) begin
@@ -54,11 +61,11 @@ module fab_rd_port (
 
   assign sram_rd_row = request_addr[8:2];
 
-  // Hold the load SRAM data away from the output register in MBIST mode,
-  // when the SRAMs run on core_clk. Timing constraints rely on this gate.
+  // Hold the load SRAM data away from the output register while the SRAMs
+  // run on core_clk. Timing constraints rely on this gate.
   always_comb begin : mbist_read_gate
     selected = sram_rd_data[reading_sram];
-    gated = bist_mode ? 64'h0 : selected;
+    gated = bist_sel ? 64'h0 : selected;
   end
 
   always_ff @(posedge clk) begin

@@ -2,7 +2,9 @@
 module fab_wr_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         bist_mode,
+  input  logic         rst_synced_n,
+  input  logic         test_mode,
+  input  logic         stop,
   output logic         fab_wr_ready,
   input  logic         fab_wr_en,
   input  logic [8:0]   fab_wr_addr,
@@ -14,19 +16,25 @@ module fab_wr_port (
   output logic [63:0]  sram_wr_mask
 );
 
+  logic        accepting;
   logic        request;
   logic [8:0]  request_addr;
   logic [63:0] request_data;
   logic [7:0]  request_mask;
 
-  // Refuse writes in reset and in MBIST mode
+  // Refuse writes in reset and while stopped for MBIST mode
+  // The register alone would stay high at the first edge of the reset and
+  // take a write that the reset then drops, so the synchronized reset also
+  // closes the port directly.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_wr_ready <= 1'b0;
+      accepting <= 1'b0;
     end else begin
-      fab_wr_ready <= !bist_mode;
+      accepting <= !stop;
     end
   end
+
+  assign fab_wr_ready = accepting && (rst_synced_n || test_mode);
 
   // Register the accepted write
   always_ff @(posedge clk) begin

@@ -49,9 +49,16 @@ module mdc_quadrant (
 
   logic        core_rst_sync_n;
   logic        fab_rst_sync_n;
+  logic        fab_rst_synced_n;
   logic        bist_rst_sync_n;
   logic        bist_core;
   logic        bist_fab;
+  logic        bist_drain;
+  logic        bist_drained;
+  logic        drained_core;
+  logic        sram_bist;
+  logic        sram_bist_fab;
+  logic        port_stop;
   logic        load_rd_clk;
   logic        store_wr_clk;
 
@@ -72,6 +79,8 @@ module mdc_quadrant (
   logic [6:0]  store_rd_row;
   logic [63:0] store_rd_data [4];
 
+  logic        engine_wr_en;
+  logic        engine_rd_en;
   logic        bist_wr_en;
   logic [6:0]  bist_wr_addr;
   logic [63:0] bist_wr_data;
@@ -86,21 +95,24 @@ module mdc_quadrant (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+    .rst_out_n (core_rst_sync_n),
+    .synced_n  ()
   );
 
   reset_sync u_fab_rst_sync (
     .clk       (fab_clk),
     .rst_in_n  (fab_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (fab_rst_sync_n)
+    .rst_out_n (fab_rst_sync_n),
+    .synced_n  (fab_rst_synced_n)
   );
 
   reset_sync u_bist_rst_sync (
     .clk       (core_clk),
     .rst_in_n  (bist_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (bist_rst_sync_n)
+    .rst_out_n (bist_rst_sync_n),
+    .synced_n  ()
   );
 
   // Synchronize the MBIST flag
@@ -116,18 +128,48 @@ module mdc_quadrant (
     .data_out (bist_fab)
   );
 
+  // Stop the fabric ports on the flag, and let the transfers that they took
+  // reach the SRAMs before those move to the BIST side. The last accepted
+  // transfer clocks its SRAM at the edge after bist_drain rises.
+  always_ff @(posedge fab_clk) begin
+    bist_drain <= bist_fab;
+    bist_drained <= bist_fab && bist_drain;
+  end
+
+  sync_cell u_bist_drained_sync (
+    .clk      (core_clk),
+    .data_in  (bist_drained),
+    .data_out (drained_core)
+  );
+
+  // Move the fabric-side SRAM clocks and selects to the BIST side once the
+  // fabric side has drained, and back as soon as the flag falls, which is
+  // before the partition's core logic leaves its reset
+  always_ff @(posedge core_clk) begin
+    sram_bist <= bist_core && drained_core;
+  end
+
+  // Keep the fabric ports stopped until the SRAMs are back
+  sync_cell u_sram_bist_sync (
+    .clk      (fab_clk),
+    .data_in  (sram_bist),
+    .data_out (sram_bist_fab)
+  );
+
+  assign port_stop = bist_fab || sram_bist_fab;
+
   // Switch the fabric-side SRAM clocks to core_clk in MBIST mode
   clock_mux u_load_rd_clk_mux (
     .clk0    (fab_clk),
     .clk1    (core_clk),
-    .select  (bist_core),
+    .select  (sram_bist),
     .clk_out (load_rd_clk)
   );
 
   clock_mux u_store_wr_clk_mux (
     .clk0    (fab_clk),
     .clk1    (core_clk),
-    .select  (bist_core),
+    .select  (sram_bist),
     .clk_out (store_wr_clk)
   );
 
@@ -175,7 +217,10 @@ module mdc_quadrant (
   fab_rd_port u_fab_rd_port (
     .clk          (fab_clk),
     .rst_n        (fab_rst_sync_n),
-    .bist_mode    (bist_fab),
+    .rst_synced_n (fab_rst_synced_n),
+    .test_mode    (test_mode),
+    .stop         (port_stop),
+    .bist_sel     (sram_bist_fab),
     .fab_rd_ready (fab_rd_ready),
     .fab_rd_en    (fab_rd_en),
     .fab_rd_addr  (fab_rd_addr),
@@ -189,7 +234,9 @@ module mdc_quadrant (
   fab_wr_port u_fab_wr_port (
     .clk          (fab_clk),
     .rst_n        (fab_rst_sync_n),
-    .bist_mode    (bist_fab),
+    .rst_synced_n (fab_rst_synced_n),
+    .test_mode    (test_mode),
+    .stop         (port_stop),
     .fab_wr_ready (fab_wr_ready),
     .fab_wr_en    (fab_wr_en),
     .fab_wr_addr  (fab_wr_addr),
@@ -214,7 +261,7 @@ module mdc_quadrant (
       .rd_addr      (load_rd_row),
       .rd_data      (load_rd_data[j]),
       .scan_en      (scan_en),
-      .bist_sel     (bist_core),
+      .bist_sel     (sram_bist),
       .bist_wr_en   (bist_wr_en),
       .bist_wr_addr (bist_wr_addr),
       .bist_wr_data (bist_wr_data),
@@ -234,7 +281,7 @@ module mdc_quadrant (
       .rd_addr      (store_rd_row),
       .rd_data      (store_rd_data[j]),
       .scan_en      (scan_en),
-      .bist_sel     (bist_core),
+      .bist_sel     (sram_bist),
       .bist_wr_en   (bist_wr_en),
       .bist_wr_addr (bist_wr_addr),
       .bist_wr_data (bist_wr_data),
@@ -244,27 +291,33 @@ module mdc_quadrant (
     );
   end
 
-  // Hold the load SRAM data away from the comparators outside MBIST mode,
-  // when the load SRAMs are read on fab_clk. Timing constraints rely on
-  // this gate.
+  // Hold the load SRAM data away from the comparators while the load SRAMs
+  // are read on fab_clk. Timing constraints rely on this gate.
   always_comb begin : mbist_compare_gate
     for (int j = 0; j < 4; j++) begin
-      load_bist_data[j] = bist_core ? load_rd_data[j] : 64'h0;
+      load_bist_data[j] = sram_bist ? load_rd_data[j] : 64'h0;
     end
   end
+
+  // Close the engine's SRAM enables as the flag falls, so that the clock
+  // muxes switch back with every SRAM port behind them idle also when the
+  // test is left before it ends
+  assign bist_wr_en = engine_wr_en && bist_core;
+  assign bist_rd_en = engine_rd_en && bist_core;
 
   // Test the SRAMs
   quad_bist u_quad_bist (
     .clk           (core_clk),
     .rst_n         (bist_rst_sync_n),
+    .bist_sel      (sram_bist),
     .bist_start    (bist_start),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
-    .bist_wr_en    (bist_wr_en),
+    .bist_wr_en    (engine_wr_en),
     .bist_wr_addr  (bist_wr_addr),
     .bist_wr_data  (bist_wr_data),
     .bist_wr_mask  (bist_wr_mask),
-    .bist_rd_en    (bist_rd_en),
+    .bist_rd_en    (engine_rd_en),
     .bist_rd_addr  (bist_rd_addr),
     .load_rd_data  (load_bist_data),
     .store_rd_data (store_rd_data)

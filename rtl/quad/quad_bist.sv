@@ -2,6 +2,7 @@
 module quad_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bist_sel,
   input  logic         bist_start,
   output logic         bist_done,
   output logic [7:0]   bist_fail,
@@ -15,6 +16,7 @@ module quad_bist (
   input  logic [63:0]  store_rd_data [4]
 );
 
+  logic        start_held;
   logic        start;
   logic        engine_fail;
   logic        check;
@@ -24,12 +26,16 @@ module quad_bist (
   logic [63:0] sram_rd_data [8];
   logic [7:1]  compare_fail;
 
-  // Register the start pulse at the partition edge
+  // Register the start pulse at the partition edge, and hold it until the
+  // SRAMs are on the BIST side. The top starts its own engines before the
+  // fabric ports here have drained.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_held <= 1'b0;
       start <= 1'b0;
     end else begin
-      start <= bist_start;
+      start_held <= (start_held || bist_start) && !start;
+      start <= (start_held || bist_start) && bist_sel && !start;
     end
   end
 

@@ -101,21 +101,24 @@ module blackcap_mdc
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_port_rst_n)
+    .rst_out_n (core_port_rst_n),
+    .synced_n  ()
   );
 
   reset_sync u_link_rst_sync (
     .clk       (core_clk),
     .rst_in_n  (noc_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (link_rst_n)
+    .rst_out_n (link_rst_n),
+    .synced_n  ()
   );
 
   reset_sync u_fab_rst_sync (
     .clk       (fab_clk),
     .rst_in_n  (fab_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (fab_port_rst_n)
+    .rst_out_n (fab_port_rst_n),
+    .synced_n  ()
   );
 
   sync_cell u_mbist_core_sync (

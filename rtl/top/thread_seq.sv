@@ -133,8 +133,18 @@ module thread_seq
   logic        check_zero;
   logic        check_take_load;
   logic        check_take_store;
+  logic        check_drop_load;
+  logic        check_drop_store;
   logic        load_free;
   logic        store_free;
+
+  // Turns at the output registers
+  logic [3:0]  load_turn;
+  logic [3:0]  store_turn;
+  logic [THREADS-1:0] load_claim;
+  logic [THREADS-1:0] store_claim;
+  logic        load_claimed_ahead;
+  logic        store_claimed_ahead;
 
   // Stage D: decide and start
   logic        decide_valid;
@@ -353,13 +363,36 @@ module thread_seq
     check_zero <= fetch_word.row_len == '0 || fetch_word.row_count == '0;
   end
 
-  // Load the output register early, and set its valid once the start is sure.
+  // Find a thread that claimed the candidate's output register ahead of it
   // A candidate that finds its output register taken is dropped and picked
-  // again later.
+  // again later, and keeps a claim on that register. Claims are served in
+  // round-robin order from the thread after the last one that took the
+  // register, so that the picks that rotate meanwhile decide nothing. A
+  // claim exists only once the register has been taken, so its thread field
+  // is set by then.
+  assign load_turn = ld_desc.thread + 4'd1;
+  assign store_turn = st_desc.thread + 4'd1;
+
+  always_comb begin
+    load_claimed_ahead = 1'b0;
+    store_claimed_ahead = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      if (load_claim[t] && eligible_q[t] && 4'(4'(t) - load_turn) < 4'(check_thread - load_turn)) begin
+        load_claimed_ahead = 1'b1;
+      end
+      if (store_claim[t] && eligible_q[t] && 4'(4'(t) - store_turn) < 4'(check_thread - store_turn)) begin
+        store_claimed_ahead = 1'b1;
+      end
+    end
+  end
+
+  // Load the output register early, and set its valid once the start is sure
   assign load_free = (!ld_desc_valid || ld_desc_ready) && !(decide_valid && decide_taken && !decide_zero && !decide_store);
   assign store_free = (!st_desc_valid || st_desc_ready) && !(decide_valid && decide_taken && !decide_zero && decide_store);
-  assign check_take_load = check_valid && !check_zero && !check_word.store && load_free;
-  assign check_take_store = check_valid && !check_zero && check_word.store && store_free;
+  assign check_take_load = check_valid && !check_zero && !check_word.store && load_free && !load_claimed_ahead;
+  assign check_take_store = check_valid && !check_zero && check_word.store && store_free && !store_claimed_ahead;
+  assign check_drop_load = check_valid && !check_zero && !check_word.store && !check_take_load;
+  assign check_drop_store = check_valid && !check_zero && check_word.store && !check_take_store;
 
   always_ff @(posedge clk) begin
     decide_thread <= check_thread;
@@ -469,6 +502,8 @@ module thread_seq
         finished[t] <= '0;
         blocked[t] <= 1'b0;
         in_flight[t] <= 1'b0;
+        load_claim[t] <= 1'b0;
+        store_claim[t] <= 1'b0;
       end else begin
         if (written_here) begin
           tail_index[t] <= tail_index[t] + 4'd1;
@@ -494,6 +529,14 @@ module thread_seq
           blocked[t] <= 1'b0;
         end else if (stall && decide_thread == 4'(t)) begin
           blocked[t] <= 1'b1;
+        end
+
+        if (start_here) begin
+          load_claim[t] <= 1'b0;
+          store_claim[t] <= 1'b0;
+        end else if (check_thread == 4'(t)) begin
+          load_claim[t] <= load_claim[t] || check_drop_load;
+          store_claim[t] <= store_claim[t] || check_drop_store;
         end
 
         if (pick && grant[t]) begin
