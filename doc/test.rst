@@ -32,8 +32,10 @@ tied low:
      - flops kept off the chains
    * - partition
      - the reset synchronizers (``u_core_rst_sync``, ``u_fab_rst_sync``,
-       ``u_bist_rst_sync``) and the MBIST flag synchronizers
-       (``u_bist_core_sync``, ``u_bist_fab_sync``)
+       ``u_bist_rst_sync``), the MBIST flag synchronizers
+       (``u_bist_core_sync``, ``u_bist_fab_sync``), the SRAM select
+       ``sram_bist`` and the synchronizers of the MBIST switch
+       (``u_bist_drained_sync``, ``u_sram_bist_sync``)
    * - top
      - the TAP (``u_tap_ctrl``), the reset synchronizers, the MBIST flag
        synchronizers, ``u_core_ready_sync`` and the request and acknowledge
@@ -119,9 +121,10 @@ on it. With ``test_mode`` high, each reset synchronizer passes its port
 straight to its flops and the clock gates are opened by ``scan_en``.
 
 The mode constraints of both levels hold these values by case analysis and
-time each mode at these clock periods. The MBIST flag is the output of the two-flop synchronizers of the mode bit
-(``u_mbist_core_sync`` and ``u_mbist_fab_sync`` at the top,
-``u_bist_core_sync`` and ``u_bist_fab_sync`` in each partition).
+time each mode at these clock periods. The MBIST flag is the output of the
+two-flop synchronizers of the mode bit at the top (``u_mbist_core_sync`` and
+``u_mbist_fab_sync``), and in each partition the SRAM select ``sram_bist``
+and its fab_clk copy (``u_sram_bist_sync``).
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +435,20 @@ first bit first.
 
 With every partition SRAM failing, for example, the status reads
 0x01ffffffff, which holds done and the fail bits of macros 0 to 31.
+
+MBIST and resets in the sign-off bench
+--------------------------------------
+
+The top's sign-off bench enters and leaves MBIST mode, and asserts
+``fab_rst_n``, while a fabric master that no reset reaches reads and writes
+every quadrant on every ``fab_clk`` edge. Each port must refuse from some
+edge after the event until the mode or the reset ends. A read may go
+unanswered only when it was in progress as the reset acted, every answered
+read must return the buffer's bytes, and every write that a port takes must
+reach the store buffer, except where the MBIST itself overwrites it. The
+phases, the edges at which the ports refuse and are ready again, and the
+failures of release 1.4 are given in *Blackcap-MDC testbenches*, section
+Fabric master outside the resets.
 
 Reset check
 -----------
