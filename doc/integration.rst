@@ -260,9 +260,11 @@ All four resets are low together at power-up. Hold each one low for at least
 four cycles of its clock, and hold ``noc_rst_n`` low for four cycles of both
 ``core_clk`` and ``fab_clk``. ``core_rst_n``, ``noc_rst_n`` and
 ``fab_rst_n`` are asynchronous to the clocks. Each passes a reset
-synchronizer in the clock of the flops it resets, so it takes effect and
-releases two edges after the port changes. In ``test_mode`` they bypass
-their synchronizers. ``jtag_trst_n`` clears the TAP without a clock.
+synchronizer in the clock of the flops it resets, and the partitions
+synchronize the top's resets again. The interface specification, section
+Resets, gives the edges at which each port stops and starts again. In
+``test_mode`` the resets bypass their synchronizers. ``jtag_trst_n`` clears
+the TAP without a clock.
 
 You can assert ``core_rst_n`` and ``fab_rst_n`` alone at any time. A reset of
 one domain alone does the following (the interface specification, section
@@ -307,6 +309,9 @@ The router stop must:
   link reset, and never more than its buffers hold (the block counts up to 63);
 - start with 4 response credits after the link reset and send a response beat
   only with a credit in hand;
+- send no credit pulse and no response beat that the block samples before the
+  third ``core_clk`` edge after ``noc_rst_n`` rises (the fourth when the rise
+  falls within the setup time of the first edge);
 - keep the order of requests from this stop to one memory byte.
 
 Fabric
@@ -601,27 +606,15 @@ use no longer captures 0.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is the first such change: revision 5, in which a LINK_STATUS
+Release 1.4 was the first such change: revision 5, in which a LINK_STATUS
 write clears bit 0 (*Blackcap-MDC interface*, section Register map). Its
-change list is ``eco/revision_5.eco``, and ``make final-top`` builds the
-released top from it in three steps:
-
-#. ``make eco-base`` takes the files of release 1.3's commit (``a1ead88``)
-   with ``git archive`` into ``build/base/src`` and runs that tree's own
-   ``make final-top``, with its own RTL, scripts and build folder. It then
-   compares the rebuilt ``final.def`` and ``final.gds`` with the SHA-256 of
-   run r15 and stops if either differs. The GDS merge orders instances by
-   the paths it is given, so the base must be built from inside its tree,
-   as the release was, to give the same file.
-#. The ECO stage applies the change list to the base's ``final.odb`` and
-   writes ``build/top/final.*``, with the SPEF of OpenROAD's extraction.
-#. The GDS merge writes ``build/top/final.gds``.
-
-A clean checkout therefore needs only its git history to reach the base.
-The base build takes about 13 min with ``THREADS=8`` and the change under
-a minute. ``make next-top`` lays the new RTL out from synthesis in a tree
-of its own (``build/next``), as the next full revision would start. It is
-not part of the release.
+change list is ``eco/revision_5.eco``. ``make/release.mk`` rebuilt the
+release 1.3 top from the files of its commit (``a1ead88``) in a tree of its
+own, held the rebuilt ``final.def`` and ``final.gds`` to run r15's SHA-256,
+and applied the change list with the ECO stage. These files run at commit
+``db0f05a``. Release 1.5 is a new base layout of both levels built from its
+RTL, which holds the change of revision 5, so the build no longer includes
+``make/release.mk``.
 
 Of the hand-off views, release 1.4 keeps the top's LEF and both pin orders
 of release 1.3, and replaces the top's GDS, netlist, SPEF and Liberty.

@@ -32,6 +32,13 @@ rising edge of its clock, and every output changes only after a rising edge of
 its clock, except ``jtag_tdo``, which changes after the falling edge of
 ``jtag_tck`` as 1149.1 requires.
 
+``fab_clk`` may run at any period of 2.5 ns or more. A bound of N cycles after
+an event means that the output has changed by the Nth rising edge of its clock
+after the event. Where edges are counted from an asynchronous event (a reset
+port, the MBIST mode flag or an edge of another clock), edge 1 is the first rising edge of the named
+clock after it. When the event falls within the setup time of edge 1, every
+edge given counts one later.
+
 Ports
 -----
 
@@ -355,7 +362,8 @@ Register map
 ------------
 
 ``reg_addr`` is a word address. Unlisted addresses read 0, and writes to them
-are acknowledged and ignored.
+are acknowledged and ignored. Bits that the map does not name read 0, and
+DESC0 to DESC3 read back every bit written to them.
 
 .. list-table::
    :header-rows: 1
@@ -387,15 +395,17 @@ are acknowledged and ignored.
    * - 0x05
      - ID
      - R
-     - 0x5D444301, with the revision in bits 31:28 (see ECO readiness)
+     - 0x6D444301, with the revision in bits 31:28 (see ECO readiness)
    * - 0x06
      - LINK_STATUS
      - RW, core
      - bit 0 is set when a response arrives for a tag that is not in
        flight. It stays set until a write with bit 0 at 1 clears it, or
        until a core reset (``core_rst_n``, ``noc_rst_n`` or MBIST mode).
-       Bits 15:8 hold the reads in flight. A write with bit 0 at 0 changes
-       nothing, and the other bits of a write are ignored
+       Bits 15:8 hold the reads in flight in the serving cycle, counting a
+       read from the cycle in which ``noc_rd_valid`` carries it to the cycle
+       after the edge that captures its response. A write with bit 0 at 0
+       changes nothing, and the other bits of a write are ignored
    * - 0x10 + t
      - THREAD_STATUS t
      - R, core
@@ -410,10 +420,10 @@ descriptor is discarded with the rest of the queue, so THREAD_STATUS counts it
 neither pending nor complete.
 
 Registers marked *core* are read from the core domain, and DESC3 and
-LINK_STATUS writes are core accesses too. Every other access is local and is
-acknowledged two fab_clk edges after ``reg_req`` is sampled high. Writes to
-ID, STATUS, THREAD_STATUS and unlisted addresses are such local accesses and
-have no effect. ``reg_rdata`` is 0 in the acknowledge cycle of every write.
+LINK_STATUS writes are core accesses too. Every other access is local, and
+the second fab_clk edge after the one that samples ``reg_req`` high sets
+``reg_ack``. Writes to ID, STATUS, THREAD_STATUS and unlisted addresses are
+such local accesses and have no effect. ``reg_rdata`` is 0 in the acknowledge cycle of every write.
 The port ignores ``reg_req`` at the edge that ends the cycle in which
 ``reg_ack`` is high, so a registered master can lower it there. A ``reg_req``
 that is still high at the next edge starts the next access.
@@ -448,7 +458,9 @@ LINK_STATUS write that has not been served when a core reset comes
 served after the reset. It then clears bit 0, including an error set between
 the end of the reset and its serving cycle. A write that was served before the
 reset (its acknowledge raised) is not served again, because the core keeps its
-acknowledge through a reset while the request stays high.
+acknowledge through a reset while the request stays high. A read served before
+a core reset returns the value of its serving cycle. Its ``reg_ack`` comes
+either while STATUS bit 0 is still 1 or once the core is ready again.
 
 Errors that arrive while the core is in reset or in MBIST mode are dropped and
 not recorded, because the reset holds bit 0 at 0. To collect the other errors,
@@ -567,8 +579,12 @@ The span of a load is the buffer bytes from ``buf_offset`` to
 ``buf_offset + (row_count - 1) * buf_pitch + row_len - 1``, modulo 4096. A
 span of 4096 bytes or more overlaps every load of that quadrant.
 
-Threads are served round robin. Descriptors of different threads run in any
-order and may interleave beat by beat.
+Loads and stores take their turns separately, each round robin among the
+threads. While a thread has a load that may start, no other thread starts two
+loads, and the same holds for stores. A descriptor that moves nothing takes
+no turn. A thread has at most two descriptors started and not complete.
+Descriptors of different threads run in any order and may interleave beat by
+beat.
 
 Where requests meet
 -------------------
@@ -633,15 +649,18 @@ Resets
        before it are dropped and their credits returned, and their tags
        become free when they arrive. The fabric ports keep working. Core
        accesses wait (DESC3 and LINK_STATUS writes too)
-     - STATUS bit 0 rises, and core accesses are acknowledged, within 8
-       fab_clk cycles after the core is out of reset.
-       The first read request may leave in the third core_clk cycle after
-       the internal reset ends
+     - ``noc_rd_valid`` and ``noc_wr_valid`` may rise again from the third
+       core_clk edge after ``core_rst_n`` rises. STATUS bit 0 rises, and core
+       accesses are acknowledged, within 8 fab_clk cycles after the core is
+       out of reset
    * - ``noc_rst_n``
      - all that ``core_rst_n`` discards, and the credit counters and tags in
        flight
      - as for ``core_rst_n``
-     - as for ``core_rst_n``, once the router stop has returned credits
+     - as for ``core_rst_n``, once the router stop has returned credits.
+       Credit pulses and response beats count from the third core_clk edge
+       after ``noc_rst_n`` rises, and ``noc_rsp_credit`` may rise from that
+       edge
    * - ``fab_rst_n``
      - the register port's access in progress (no ``reg_ack`` is given for
        it) and the fabric ports' reads in progress (their data is not
@@ -649,14 +668,44 @@ Resets
        all, and a LINK_STATUS write in progress may or may not clear bit 0.
        DESC0 to DESC3 are cleared to 0
      - the core goes on with every queued descriptor
-     - ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` rise within 6 fab_clk
-       cycles after ``fab_rst_n`` rises, and a ``reg_req`` is sampled from
-       the fourth fab_clk edge after it
+     - a ``reg_req`` is sampled from the third fab_clk edge after it (the
+       fourth when the rise falls within the setup time of the first edge).
+       ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` rise at the fifth edge, so
+       the fabric ports accept transfers from the sixth
    * - ``jtag_trst_n``
      - TAP state (Test-Logic-Reset, IDCODE selected), MBIST mode
      - if MBIST mode was on, leaving it acts as a core and fabric reset
      - the TAP follows ``jtag_tms`` from the first ``jtag_tck`` edge after
        release
+
+Each of ``core_rst_n``, ``noc_rst_n`` and ``fab_rst_n`` passes a two-flop
+synchronizer in the clock of the flops that it resets. The top's flops are
+cleared from the third edge after the port falls and run from the third edge
+after it rises, so the core is out of reset from the second core_clk edge
+after its reset port rises. The partitions synchronize the top's resets again,
+which puts their logic, the fabric ports among them, two edges later. The
+table above gives the edges at which the ports start again. They stop at these
+edges after the reset port falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset port falls
+     - ports stop
+   * - ``core_rst_n`` or ``noc_rst_n``
+     - ``noc_rd_valid`` and ``noc_wr_valid`` are raised last at core_clk edge
+       2, and the core serves no core access from edge 3. STATUS bit 0
+       falls at the second fab_clk edge after core_clk edge 3, and a core
+       access is acknowledged only while STATUS bit 0 is 1
+   * - ``noc_rst_n``
+     - the link state is cleared at core_clk edge 3, so ``noc_rsp_credit``
+       stays low from that edge
+   * - ``fab_rst_n``
+     - ``reg_ack`` is raised last at fab_clk edge 2, and ``reg_req`` is
+       ignored from edge 3. ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` fall
+       at edge 4, so the fabric ports accept transfers last at edge 4. A read
+       accepted at edge 3 or 4 returns no data, and a write accepted at edge 4
+       is written
 
 You may assert ``noc_rst_n`` only when no read from this stop is left in the
 network. The router stop must be in reset too, and every earlier read must
@@ -682,7 +731,7 @@ The TAP follows 1149.1 with a 4-bit instruction register. Capture-IR loads
      - data register
    * - IDCODE
      - 0b0001
-     - 32 bits, 0x5D444301 (shifted LSB first), with the revision in
+     - 32 bits, 0x6D444301 (shifted LSB first), with the revision in
        bits 31:28
    * - MBIST_RUN
      - 0b1000
@@ -714,7 +763,9 @@ ends, as for an access held through a fabric reset.
 The done bit and fail bits are kept until the next MBIST_RUN, also through
 leaving MBIST mode, and are cleared by ``core_rst_n`` or ``noc_rst_n``. Done
 rises within 20,000 core_clk cycles after Update-IR of MBIST_RUN. Leaving
-MBIST mode acts as a core and fabric reset.
+MBIST mode acts as a core and fabric reset. Loading MBIST_RUN while it is
+current changes nothing. If MBIST_RUN is still current when a ``core_rst_n``
+or ``noc_rst_n`` reset ends, the test starts again.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +782,34 @@ MBIST mode acts as a core and fabric reset.
      - descriptor queues
    * - 34, 35
      - store staging 0 and 1
+
+The mode flag changes at the rising ``jtag_tck`` edge that ends Update-IR, or
+when ``jtag_trst_n`` falls. Counted from that change as in section Clocks, the
+ports stop at these edges when the mode starts:
+
+- ``noc_rd_valid`` and ``noc_wr_valid`` are raised last at core_clk edge 2.
+  ``noc_rsp_credit`` still returns a credit for every response beat, because
+  the link state runs on.
+- ``reg_ack`` is raised last at fab_clk edge 2, and ``reg_req`` is ignored from
+  edge 3.
+- ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` fall at fab_clk edge 3, so the
+  fabric ports accept transfers last at edge 3. A transfer accepted at edge 3
+  reaches its SRAM at edge 4 (a write is written, a read returns no data).
+  The fabric-side SRAM clocks move to ``core_clk`` at the third core_clk edge
+  after fab_clk edge 4.
+
+When the mode ends, the ports start again at these edges:
+
+- ``noc_rd_valid`` and ``noc_wr_valid`` may rise from core_clk edge 3.
+- ``reg_req`` is sampled from fab_clk edge 3.
+- ``fab_qN_rd_ready`` and ``fab_qN_wr_ready`` rise at fab_clk edge 5, so the
+  fabric ports accept transfers from edge 6. The SRAM clocks move back to
+  ``fab_clk`` at core_clk edge 3, and the partition keeps its fabric ports
+  stopped until the fab_clk copy of that select has fallen, at the second
+  fab_clk edge after it. This edge depends on the ratio of the clocks. With
+  ``core_clk`` at 0.937 ns and a ``fab_clk`` period of 2.5 ns or more, it
+  comes by fab_clk edge 4, before the fabric ports leave their reset, and adds
+  no edge.
 
 Scan
 ----
@@ -749,8 +828,9 @@ ECO readiness
 The revision field is bits 31:28 of IDCODE and of the ID register, which is
 the version field of 1149.1. Both read the same four bits. The other fields
 are fixed: part number 0xD444 in bits 27:12, manufacturer identity 0x180 in
-bits 11:1, and bit 0 at 1. This release has revision 0x5, so both read
-0x5D444301.
+bits 11:1, and bit 0 at 1. The manufacturer identity 0x180 is a placeholder,
+not a JEP106 code. This release has revision 0x6, so both read
+0x6D444301.
 
 Each revision bit is driven by one of a pair of tie cells, a tie-high and a
 tie-low that stand within 5 um of each other. Both cells of every pair are
@@ -773,12 +853,17 @@ that of its base.
      - LINK_STATUS bit 0 is cleared by a write of 1. Made metal-only on the
        release 1.3 top with spare cells. Revision bit 0 (IDCODE bit 28)
        moves to its tie-high
+   * - 0x6
+     - 1.5
+     - new base layout of both levels. The fabric ports refuse from the edge
+       at which their reset acts, MBIST mode stops the fabric ports before
+       the SRAM clocks switch, and threads are served round robin at the
+       address generators. Holds the change of revision 5 in its RTL
 
 The top also contains groups of spare cells for metal-only changes. The
 spares that a change uses carry its logic and are listed in its change list.
-Revision 5 uses spare gates of groups 0, 1, 2, 20 and 21, listed in
-``eco/revision_5.eco``, and no spare flop, so the scan chains are unchanged.
-Every other spare has no effect on any port. The spare flops are clocked by
+Revision 6 is a base layout and uses no spare, so no spare has any effect on
+a port. The spare flops are clocked by
 ``core_clk`` and sit on the top's scan chains with their data input tied low.
 They have no reset. In functional and MBIST mode they load 0 at every
 ``core_clk`` edge, in shift mode they shift with their chain, and in capture

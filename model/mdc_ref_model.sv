@@ -9,7 +9,7 @@ package mdc_ref_model;
   localparam int UNKNOWN = -2;
 
   // ID register and IDCODE
-  localparam bit [31:0] ID_REGISTER_VALUE = 32'h5D44_4301;
+  localparam bit [31:0] ID_REGISTER_VALUE = 32'h6D44_4301;
   localparam int REVISION = int'(ID_REGISTER_VALUE[31:28]);
 
   // How a link error set stands to a LINK_STATUS write.

@@ -3,7 +3,7 @@ package mdc_pkg;
 
   localparam int THREADS = 16;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h5D44_4301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h6D44_4301;
 
   // Revision field of IDCODE and the ID register (1149.1 version field)
   localparam int REVISION_LSB = 28;

@@ -14,7 +14,7 @@ module link_status_netlist_tb;
   localparam bit [5:0] REG_ID = 6'h05;
   localparam bit [5:0] REG_LINK_STATUS = 6'h06;
   localparam bit [5:0] REG_THREAD_STATUS = 6'h10;
-  localparam bit [31:0] ID_VALUE = 32'h5D444301;
+  localparam bit [31:0] ID_VALUE = 32'h6D444301;
 
   localparam int RESPONSE_CREDITS = 4;
   localparam int REQUEST_CREDITS = 8;

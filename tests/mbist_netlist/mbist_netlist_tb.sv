@@ -12,7 +12,7 @@ module mbist_netlist_tb;
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST_RUN = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam bit [31:0] ID_VALUE = 32'h5D444301;
+  localparam bit [31:0] ID_VALUE = 32'h6D444301;
 
 `include "../common/port_shell.svh"
 
