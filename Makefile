@@ -101,15 +101,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.odb flow/gds.py
 endef
 $(eval $(call gds-rules,quad))
 
-# The released top is a metal-only change of the release 1.3 top
-# (make/release.mk). TOP_FROM=layout lays it out from synthesis instead.
-TOP_FROM ?= eco
-ifeq ($(TOP_FROM),layout)
 $(eval $(call gds-rules,top))
 top.placed = $(BUILD)/top/detail_place.odb
-else
-include make/release.mk
-endif
 
 # Equivalence of the stitched and the final netlist with the RTL
 define equiv-rules

@@ -209,42 +209,11 @@ $(handoff.mbist) &: $(handoff.work)/quad.snapshot $(handoff.work)/top.snapshot s
 	    --out $(HANDOFF)/mbist || [ $$? -eq 1 ]
 	$(call handoff-record,make handoff: tests/mbist_netlist/run.py and scripts/handoff_mbist.py,$(handoff.mbist))
 
-# The top's views against release 1.3's hand-off (run r15). A metal-only
-# change keeps the top's LEF and both pin orders, and replaces its GDS,
-# netlist, parasitics and Liberty.
-base.handoff.same := \
-    $(handoff.top)/blackcap_mdc.lef 4e2282d669b7208a11dbb4136334cf14a2b99e9c129e2cdd7ea7dfc31e9af7fb \
-    $(HANDOFF)/pins/blackcap_mdc.pins 1358940ad3dfd654a7cab19fbbb0cc85911d697226672e5f6f2348f4df476034 \
-    $(HANDOFF)/pins/mdc_quadrant.pins 98fb408aca3f72a081f06d3183ec0c43108f361409f686b3cfee5e1b9325cba8 \
-    $(handoff.work)/pins_blackcap_mdc.pins 1358940ad3dfd654a7cab19fbbb0cc85911d697226672e5f6f2348f4df476034 \
-    $(handoff.work)/pins_mdc_quadrant.pins 98fb408aca3f72a081f06d3183ec0c43108f361409f686b3cfee5e1b9325cba8
-base.handoff.replaced := \
-    $(handoff.top)/final.gds a5fd324681bc87c5fdf73694e1fdd54b396fbab330504331f7d1595cec7a50b5 \
-    $(handoff.top)/final.v 819ee902f9aceea4d4d41e9cd8de289bb34b4a4a7989ca21d0d3ca6b43ca934e \
-    $(handoff.top)/final_SS.spef 6b9de31dab15a8531590e1cd7fa4f199aca4d4fb4d03cda8839718a341295b35 \
-    $(handoff.top)/blackcap_mdc_SS.lib e945dfb1bc127647ba39cc89a654146f645a4098cab0320cb6d5c5b48d3888b3 \
-    $(handoff.top)/blackcap_mdc_TT.lib 5a8a3a9c97e01609af2ffaaa8739d6c26fe54b0208a718ea291f5831606d396e \
-    $(handoff.top)/blackcap_mdc_FF.lib c3dda808182271a20d320b708c00b7a7e4d78e15b6300675541baa8755936060
-base-handoff-options = $(foreach kind,same replaced,$(call base-pairs,$(kind),$(base.handoff.$(kind))))
-base-pairs = $(if $(2),--$(1) $(word 1,$(2)) $(word 2,$(2)) $(call base-pairs,$(1),$(wordlist 3,$(words $(2)),$(2))))
-$(HANDOFF)/checks/base.txt: $(handoff.views) $(handoff.dft) \
-    $(foreach level,$(handoff.levels),$(handoff.work)/pins_$(handoff.$(level).design).pins) scripts/handoff_check_base.py
-	python3 scripts/handoff_check_base.py --out $@ $(base-handoff-options) || [ $$? -eq 1 ]
-	$(call handoff-record,make handoff: scripts/handoff_check_base.py,$@)
-
-# The same check on the unchanged base's GDS, which it must fail
-.PHONY: handoff-base-case
-handoff-base-case: $(base.top)/final.gds
-	if python3 scripts/handoff_check_base.py --out $(handoff.work)/base_case.txt \
-	    --replaced $(base.top)/final.gds $(word 2,$(base.handoff.replaced)); then \
-	    echo "FAIL  handoff-base-case: the base's own GDS passed as replaced"; exit 1; \
-	else echo "pass  handoff-base-case: the check failed on the base's own GDS, as it must"; fi
-
 # Everything, then the manifest and the verdict of the checks
 # A check that finds a fault still writes its report, so that the folder and
 # its manifest are whole. The verdict then fails the target.
 handoff.reports := $(HANDOFF)/checks/views.txt $(HANDOFF)/checks/sdc.txt $(HANDOFF)/checks/dft.txt \
-    $(HANDOFF)/checks/base.txt $(HANDOFF)/mbist/mbist_result.txt
+    $(HANDOFF)/mbist/mbist_result.txt
 handoff: $(handoff.views) $(handoff.sdc_copies) $(HANDOFF)/constraints/timing_use.csv $(handoff.sdc_written) \
     $(handoff.dft) $(handoff.mbist) $(handoff.reports)
 	python3 scripts/handoff_manifest.py write --handoff $(HANDOFF)

@@ -40,10 +40,11 @@ link-status-netlist:
 	$(test-env) python3 tests/link_status_netlist/run.py --top $(LINK_STATUS_TOP) --quad $(LINK_STATUS_QUAD) \
 	    --out $(TESTS_OUT)/link_status_netlist
 
-# The same bench on a top netlist without the clear, by default the release
-# base of the metal-only change: it must fail
-LINK_STATUS_BAD_TOP ?= $(base.top)/final.v
+# The same bench on a top netlist without the clear, such as release 1.3's
+# final netlist: it must fail
+LINK_STATUS_BAD_TOP ?=
 link-status-netlist-case:
+	@test -n "$(LINK_STATUS_BAD_TOP)" || { echo "FAIL  link-status-netlist-case: give LINK_STATUS_BAD_TOP"; exit 1; }
 	$(test-env) python3 tests/link_status_netlist/run.py --top $(LINK_STATUS_BAD_TOP) --quad $(LINK_STATUS_QUAD) \
 	    --out $(TESTS_OUT)/link_status_netlist --name case --expect-fail
 
@@ -121,8 +122,9 @@ revision-ties-case: $(folded)/synth.v
 	else echo "pass  revision-ties failed on the folded netlist, as it must"; fi
 
 # Change lists applied to the top. The spares that they use must be exactly
-# those in use, connected as they say.
-ECO_LISTS ?= $(sort $(wildcard eco/*.eco))
+# those in use, connected as they say. The top is laid out from its RTL, so
+# none applies and every spare must be unused.
+ECO_LISTS ?=
 
 # Spare groups of the placed top: mix, ties, clock and chain pins, area and
 # the largest distance from a top cell to a group
@@ -177,8 +179,9 @@ eco-review-database-case:
 
 # Spare and revision cells of this build against a kept base, such as the
 # release database that a metal-only change starts from
-ECO_REFERENCE ?= $(base.top)
+ECO_REFERENCE ?=
 eco-base-compare:
+	@test -n "$(ECO_REFERENCE)" || { echo "FAIL  eco-base-compare: give ECO_REFERENCE"; exit 1; }
 	python3 tests/eco_review/compare.py --lefs "$(CELL_LEFS) $(call macro-lefs,top) $(top.block_lefs)" \
 	    --reference-netlist $(ECO_REFERENCE)/$(NETLIST_STAGE).v --reference-def $(ECO_REFERENCE)/$(NETLIST_STAGE).def \
 	    --netlist $(BUILD)/top/$(NETLIST_STAGE).v --def $(BUILD)/top/$(NETLIST_STAGE).def

@@ -196,9 +196,9 @@ release = true
 [[fault]]
 name = "floorplan_top_chain_cut"
 build = 'sed -i -E "s/^(chain 0 scan_in\[36\] scan_out\[36\]) [0-9]+ /\1 240 /" flow/chains/blackcap_mdc.chains'
-command = "make -o build/base/src/build/top/detail_place.odb check-top"
+command = "make -o build/top/detail_place.odb check-top"
 says = "FAIL  chain_balance"
-needs = ["build/base/src/build/top/detail_place.odb", "build/quad/views/mdc_quadrant.lef"]
+needs = ["build/top/detail_place.odb", "build/quad/views/mdc_quadrant.lef"]
 release = true
 
 [[fault]]
