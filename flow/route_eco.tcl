@@ -83,6 +83,43 @@ for {set pass 0} {$pass < $route(eco_hold_passes)} {incr pass} {
     }
     puts "result route_eco: pass $pass, [dict size $ends] paths under the hold margin"
 }
+
+# Take back what the table delays overshoot. An inserted cell drives a longer
+# wire than the table's load, and in run r17 a network input's HB4 gave 43 ps
+# against 37, so those inputs ended 10 to 16 ps over the hold margin with
+# their setup at SS the worst of the top. Swap each hold cell for the next
+# faster one where its path keeps the margin, and keep the swap only if the
+# timer agrees.
+proc hold_slack_at {pin} {
+    set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+set faster {}
+set previous {}
+foreach {cell delay} $::hold_delays {
+    if {$previous ne ""} { dict set faster $cell $previous }
+    set previous $cell
+}
+set trimmed 0
+foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $faster $master]} continue
+    set cell [dict get $faster $master]
+    set pin [get_pins [$inst getName]/A]
+    set slack [hold_slack_at $pin]
+    set saving [expr {[dict get $::hold_delays $master] - [dict get $::hold_delays $cell]}]
+    if {$slack - $route(eco_hold_margin) < $saving} continue
+    replace_cell [$inst getName] [get_lib_cells */$cell]
+    if {[hold_slack_at $pin] < $route(eco_hold_margin)} {
+        replace_cell [$inst getName] [get_lib_cells */$master]
+        continue
+    }
+    incr trimmed
+}
+puts "result route_eco: $trimmed hold cells swapped for faster ones"
+
 set_dont_use $cells(hold_cells)
 puts "result route_eco: $swapped hold cells swapped for slower ones"
 puts "result route_eco: $added hold cells"
