@@ -616,9 +616,9 @@ and applied the change list with the ECO stage. These files run at commit
 RTL, which holds the change of revision 5, so the build no longer includes
 ``make/release.mk``.
 
-Of the hand-off views, release 1.4 keeps the top's LEF and both pin orders
-of release 1.3, and replaces the top's GDS, netlist, SPEF and Liberty.
-``make handoff`` checks both by SHA-256 against release 1.3's hand-off
-(``checks/base.txt``). The partition's routed DEF and GDS equal release
-1.3's, and its SPEF and Liberty changed with the extraction (run r16).
+Of the hand-off views, release 1.4 kept the top's LEF and both pin orders
+of release 1.3, and replaced the top's GDS, netlist, SPEF and Liberty. Its
+hand-off checked both by SHA-256 against release 1.3's (run r16). Release
+1.5 replaces the hand-off views of both levels, so its hand-off has no such
+check.
 

@@ -281,13 +281,19 @@ set timing(hold_setup_margin) 30.0
 # sign-off at +26 ps against the +40 ps target.
 set timing(setup_margin) 15.0
 
-# Leave the network inputs' hold to the routed ECO. Repaired at the clock
-# tree and at global route on estimated wires, they took four to six buffers
-# each and kept 18 to 39 ps over hold at FF once routed, which cost up to
-# 20 ps of setup at SS. Their nets stay untouched through every repair of
-# those stages, setup repair included, whose own hold passes gave 16 of
-# them two or three buffers each in run r13.
-set timing(hold_at_route) {noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag* noc_rsp_data*}
+# Leave the network ports' hold to the routed ECO. Repaired at the clock
+# tree and at global route on estimated wires, the inputs took four to six
+# buffers each and kept 18 to 39 ps over hold at FF once routed, which cost
+# up to 20 ps of setup at SS. The outputs took one hold cell each at the
+# clock tree, beside the port's 10 fF load, and kept 39 to 71 ps over hold
+# at FF once routed, which left noc_wr_data[81] 21 ps over setup at SS
+# (run r17, build 4). Their nets stay untouched through every repair of
+# those stages, setup repair included, whose own hold passes gave 16 inputs
+# two or three buffers each in run r13.
+set timing(hold_at_route) {
+    noc_rd_credit noc_wr_credit noc_rsp_valid noc_rsp_tag* noc_rsp_data*
+    noc_rd_valid noc_rd_addr* noc_rd_tag* noc_wr_valid noc_wr_addr* noc_wr_mask* noc_wr_data* noc_rsp_credit
+}
 
 # Clock trees. The partitions' clock pins stay on the tree, which balances
 # them by the insertion delay of their views. The spine SRAMs' clock gates
@@ -333,18 +339,29 @@ set route(adjustment) 0.10
 set route(layers) M2-M7
 set route(least_slack) -20.0
 set route(slew_margin) 10
-# Mend slews, then hold at the input ports, on the extracted wires of the
+# Mend slews, then hold at the network ports, on the extracted wires of the
 # detailed routes, in stages of their own before finish
 set route(eco) 1
-# Hold cells of the routed ECO, each with its delay in ps at FF from the
-# kit's tables (10 ps input slew, 0.72 fF load), slowest last
+# Hold cells of the routed ECO, fastest first, each with its delay in ps at
+# FF from the kit's tables (mean of rise and fall at 10 ps input slew and
+# 0.72 fF). scripts/hold_cell_delays.py writes the list: it keeps the
+# cells that no other beats with as much delay at FF for less at SS, and
+# leaves out HB4xp67_ASAP7_75t_R, whose delay two of the kept cells give for
+# less at SS. With the four RVT cells alone, the steps of 8 ps left the
+# network inputs 10 ps over the hold margin at FF (median), and an HB4xp67
+# took 108 ps of noc_rsp_data[37]'s setup at SS for 46 ps of hold at FF
+# (run r17, build 4).
 set route(eco_hold_cells) {
-    HB1xp67_ASAP7_75t_R 14
-    HB2xp67_ASAP7_75t_R 21
-    HB3xp67_ASAP7_75t_R 29
-    HB4xp67_ASAP7_75t_R 37
+    HB1xp67_ASAP7_75t_SL 11.1
+    HB1xp67_ASAP7_75t_L 12.7
+    HB2xp67_ASAP7_75t_SL 16.8
+    HB2xp67_ASAP7_75t_L 19.1
+    HB3xp67_ASAP7_75t_SL 23.0
+    HB3xp67_ASAP7_75t_L 26.2
+    HB4xp67_ASAP7_75t_SL 30.1
+    HB4xp67_ASAP7_75t_L 34.3
 }
-# Aim 4 ps over hold at the input ports, timed at FF alone on the routes as
+# Aim 4 ps over hold at the network ports, timed at FF alone on the routes as
 # sign-off extracts them. On the router's own extraction the ECO's figure
 # lay up to 17 ps above sign-off's (8.5 ps on noc_rsp_data[229] in run
 # r14), because it timed the long core_clk nets of the tree early.

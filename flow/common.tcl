@@ -92,36 +92,38 @@ proc repair_hold {margin} {
     if {[info exists cells(hold_cells)]} { set_dont_use $cells(hold_cells) }
 }
 
-# Keep the nets of the inputs in timing(hold_at_route) untouched from the
+# Keep the nets of the ports in timing(hold_at_route) untouched from the
 # clock tree through global routing, so that the routed ECO alone repairs
 # their hold. Setup repair runs hold passes of its own, so holding the nets
 # around the hold repair alone is not enough.
-proc set_held_inputs_aside {} {
+proc set_held_ports_aside {} {
     global stage stages
     set ::held_nets {}
     set first [lsearch $stages cts]
     set last [lsearch $stages global_route]
     set here [lsearch $stages $stage]
     if {$here < $first || $here > $last} return
-    set ::held_nets [held_input_nets]
+    set ::held_nets [held_port_nets]
     if {[llength $::held_nets]} {
         set_dont_touch $::held_nets
-        puts "result $stage: [llength $::held_nets] network input nets held for the routed ECO"
+        puts "result $stage: [llength $::held_nets] network port nets held for the routed ECO"
     }
 }
 
-proc release_held_inputs {} {
+proc release_held_ports {} {
     if {[info exists ::held_nets] && [llength $::held_nets]} { unset_dont_touch $::held_nets }
     set ::held_nets {}
 }
 
-# Nets on the path of each input in timing(hold_at_route) to its register
-proc held_input_nets {} {
+# Nets on the path of each port in timing(hold_at_route) to or from its
+# register
+proc held_port_nets {} {
     global timing
     if {![info exists timing(hold_at_route)]} { return {} }
     set nets {}
     foreach port [get_ports $timing(hold_at_route)] {
-        foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+        set direction [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
+        foreach path [find_timing_paths $direction $port -path_delay min -group_path_count 1] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port] || [get_property $pin direction] eq "output"} {
@@ -156,12 +158,12 @@ proc open_previous {{modes func} {corners {}}} {
     read_db $build/[lindex $stages [expr {[lsearch $stages $stage] - 1}]].odb
     read_constraints $modes $corners
     apply_routing_layers
-    set_held_inputs_aside
+    set_held_ports_aside
 }
 
 proc save_stage {} {
     global build stage
-    release_held_inputs
+    release_held_ports
     write_db $build/$stage.odb.part
     file rename -force $build/$stage.odb.part $build/$stage.odb
 }

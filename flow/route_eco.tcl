@@ -22,8 +22,8 @@ read_constraints_again $timing(modes)
 report_slack_summary route_eco_first min
 report_checks -path_delay min -group_path_count 20 -format end > $build/route_eco_first.hold
 
-# Delay each input whose path misses the hold margin, and each other path
-# that misses hold, beside the pin of its register or partition. Each pass
+# Delay each network port whose path misses the hold margin, and each other
+# path that misses hold, beside the pin of its register or partition. Each pass
 # takes the hold cell whose delay covers the need, or swaps the one placed
 # before for a slower one, and adds a cell only where the slowest falls short.
 set block [ord::get_db_block]
@@ -45,8 +45,9 @@ for {set pass 0} {$pass < $route(eco_hold_passes)} {incr pass} {
     foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $route(eco_hold_margin)] {
         set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
         set slack [get_property $path slack]
-        if {[get_property $start is_port]} {
+        if {[get_property $start is_port] || [get_property $end is_port]} {
             set need [expr {$route(eco_hold_margin) - $slack}]
         } elseif {$slack < 0.0} {
             set need [expr {-$slack}]
@@ -55,9 +56,21 @@ for {set pass 0} {$pass < $route(eco_hold_passes)} {incr pass} {
     }
     if {![dict size $ends]} break
     dict for {name need} $ends {
-        set pin [get_pins $name]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {[llength [get_ports -quiet $name]]} {
+            # Delay an output at its port buffer's input, where the hold cell
+            # drives one pin and not the port's 10 fF
+            set inst [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+            set iterm [$inst findITerm A]
+            if {$iterm eq "NULL"} {
+                puts "error: route_eco: $name is driven by [$inst getName], which has no input A"
+                exit 1
+            }
+            set pin [get_pins [$inst getName]/A]
+        } else {
+            set pin [get_pins $name]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        }
 
         # Swap a hold cell that drives this pin alone for a slower one
         set driver [[$iterm getNet] getFirstOutput]
@@ -84,12 +97,21 @@ for {set pass 0} {$pass < $route(eco_hold_passes)} {incr pass} {
     puts "result route_eco: pass $pass, [dict size $ends] paths under the hold margin"
 }
 
-# Take back what the table delays overshoot. An inserted cell drives a longer
-# wire than the table's load, and in run r17 a network input's HB4 gave 43 ps
-# against 37, so those inputs ended 10 to 16 ps over the hold margin with
-# their setup at SS the worst of the top. Swap each hold cell for the next
-# faster one where its path keeps the margin, and keep the swap only if the
-# timer agrees.
+set_dont_use $cells(hold_cells)
+puts "result route_eco: $swapped hold cells swapped for slower ones"
+puts "result route_eco: $added hold cells"
+route_eco_changes $before
+
+read_open_parasitics
+read_constraints_again $timing(modes)
+
+# Take back what the table delays overshoot, on the extracted routes of the
+# new cells. An inserted cell drives a longer wire than the table's load, and
+# in run r17 a network input's HB4 gave 43 ps against 37, so those inputs
+# ended 10 to 16 ps over the hold margin with their setup at SS the worst of
+# the top. Step each hold cell down to faster ones while its path keeps the
+# margin, and keep a step only if the timer agrees. Timed before the new
+# nets were routed, the inputs still ended 9 ps over the margin (median).
 proc hold_slack_at {pin} {
     set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} { return 1e9 }
@@ -101,31 +123,36 @@ foreach {cell delay} $::hold_delays {
     if {$previous ne ""} { dict set faster $cell $previous }
     set previous $cell
 }
+set before [snapshot_instances]
+global_route -start_incremental
+unset_dont_use $cells(hold_cells)
 set trimmed 0
 foreach inst [$block getInsts] {
     if {![string match eco_hold_* [$inst getName]]} continue
-    set master [[$inst getMaster] getName]
-    if {![dict exists $faster $master]} continue
-    set cell [dict get $faster $master]
     set pin [get_pins [$inst getName]/A]
-    set slack [hold_slack_at $pin]
-    set saving [expr {[dict get $::hold_delays $master] - [dict get $::hold_delays $cell]}]
-    if {$slack - $route(eco_hold_margin) < $saving} continue
-    replace_cell [$inst getName] [get_lib_cells */$cell]
-    if {[hold_slack_at $pin] < $route(eco_hold_margin)} {
-        replace_cell [$inst getName] [get_lib_cells */$master]
-        continue
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $faster $master]} break
+        set cell [dict get $faster $master]
+        set saving [expr {[dict get $::hold_delays $master] - [dict get $::hold_delays $cell]}]
+        if {[hold_slack_at $pin] - $route(eco_hold_margin) < $saving} break
+        replace_cell [$inst getName] [get_lib_cells */$cell]
+        if {[hold_slack_at $pin] < $route(eco_hold_margin)} {
+            replace_cell [$inst getName] [get_lib_cells */$master]
+            break
+        }
+        incr trimmed
     }
-    incr trimmed
 }
-puts "result route_eco: $trimmed hold cells swapped for faster ones"
-
+puts "result route_eco: $trimmed steps to faster hold cells"
 set_dont_use $cells(hold_cells)
-puts "result route_eco: $swapped hold cells swapped for slower ones"
-puts "result route_eco: $added hold cells"
-route_eco_changes $before
+if {$trimmed} {
+    route_eco_changes $before
+    read_open_parasitics
+    read_constraints_again $timing(modes)
+} else {
+    global_route -end_incremental
+}
 
-read_open_parasitics
-read_constraints_again $timing(modes)
 report_slack_summary route_eco min
 save_stage
