@@ -64,5 +64,24 @@ if {[info exists spares(mix)]} { source flow/spares.tcl }
 estimate_parasitics -placement
 repair_design
 
+# Buffer again each input that switches and whose port buffer the placer's
+# own repair took away, and keep that buffer. In run r17 core_rst_n lost its
+# buffer here, and sign-off wants one at every port that switches.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $name in $place(case_ports)} continue
+    set loads [[$bterm getNet] getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell $place(port_buffer) -net [[$bterm getNet] getName] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set_dont_touch [get_cells ${name}_buffer]
+    puts "result global_place: $name buffered again"
+}
+
 report_setup
 save_stage

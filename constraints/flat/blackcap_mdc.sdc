@@ -20,6 +20,13 @@ foreach partition {u_quad0 u_quad1 u_quad2 u_quad3} {
     set left_out [expr {$mbist_flag ? "fab_clk" : "core_clk"}]
     set_sense -type clock -stop_propagation -clocks [get_clocks $left_out] $sram_gates
 
+    # Bound the MBIST switch's drained flag into core_clk and the SRAM select
+    # back into fab_clk by a core_clk period, and leave hold out at their
+    # first stages, as the partition does
+    set first_stages [get_pins [list $partition/u_bist_drained_sync.stage1*/D $partition/u_sram_bist_sync.stage1*/D]]
+    set_max_delay -ignore_clock_latency $core_period -to $first_stages
+    set_false_path -hold -to $first_stages
+
     # Bound the resets and the MBIST flag through the partition's pins by the
     # sum of the two levels' bounds. The top holds its part to one period up
     # to the pin and the partition its own part to one period from it. Here
