@@ -65,8 +65,10 @@ estimate_parasitics -placement
 repair_design
 
 # Buffer again each input that switches and whose port buffer the placer's
-# own repair took away, and keep that buffer. In run r17 core_rst_n lost its
-# buffer here, and sign-off wants one at every port that switches.
+# own repair took away, and mark that buffer in the database so that no later
+# repair removes it. In run r17 core_rst_n lost its buffer here, and again in
+# the setup repair of detailed placement, and sign-off wants one at every
+# port that switches.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -79,8 +81,9 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     insert_buffer -buffer_cell $place(port_buffer) -net [[$bterm getNet] getName] \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
-    set_dont_touch [get_cells ${name}_buffer]
-    puts "result global_place: $name buffered again"
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    puts "result global_place: $name buffered again by [$buffer getName]"
 }
 
 report_setup
