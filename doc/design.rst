@@ -649,6 +649,25 @@ at most six more loads on a leaf. In one build 36 registers of one branch lay
 the step moved 15 registers, from 15 to 27 ps after the mean to within
 2.2 ps of it for 13 of them.
 
+Hold at the network ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold of the network ports is repaired only on the routed top, at FF on
+the extracted wires, because hold cells placed on estimated wires overshoot
+and every ps of hold cell at FF costs about twice as much setup at SS. Their
+nets are left alone from the clock tree through global routing. The routed
+ECO then aims 4 ps over hold at each port and takes the fastest hold cell
+that covers the need. Its cells come from all three thresholds, since an
+SLVT hold cell costs about 1.7 ps at SS for each ps at FF and an RVT one
+about 2.1. Where the slowest cell falls short, a second one is added.
+
+An output is delayed at the input of its port buffer, where the hold cell
+drives one pin and not the port's 10 fF load. Once the new cells are routed
+and extracted, each one is stepped down to faster cells while its path keeps
+the margin. In run r17 no output needed a hold cell, and the inputs ended
+3.3 to 10.0 ps over hold at FF (5.6 ps median) with their setup at SS at
++55.6 ps or more.
+
 ECO readiness
 -------------
 

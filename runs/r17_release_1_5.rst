@@ -42,6 +42,30 @@ Layout
      - +14.5 / +2.5 ps
      - bist_drain and bist_drained on the partition chains; hold cells
        trimmed in the routed ECO (4 swapped)
+   * - 4 (flow finish)
+     - +81.4 / +7.5 ps
+     - +14.5 / +2.5 ps
+     - build 3 again on a new machine from an empty build folder, equal
+       figures
+   * - 5 (flow finish)
+     - unchanged
+     - +22.0 / +4.2 ps
+     - the outputs' hold left to the routed ECO; its hold cells from all
+       three thresholds
+   * - 6 (flow finish)
+     - unchanged
+     - not kept
+     - hold cells stepped down more than once, still on unrouted nets: the
+       same 23 steps as build 5
+   * - 7 (flow finish)
+     - unchanged
+     - +24.1 / +4.2 ps
+     - hold cells stepped down on their extracted routes (41 steps)
+   * - 8 (flow finish)
+     - unchanged
+     - +41.4 / +4.2 ps
+     - no RVT HB4xp67, so an input that needs more gets two cells (488
+       added, 182 steps down)
 
 Build 2's partition sign-off failed crossings because the SRAM select is
 held by case analysis in every mode, so its synchronizer forms no crossing
@@ -57,6 +81,88 @@ against the 4 ps aimed for. The routed ECO now swaps such cells for faster
 ones. In build 3 the worst path, ``noc_rsp_data[37]``, had its register
 clocked 100 ps before the mean arrival of the port registers (696.8 ps), so
 the top's setup fell to +14.5 ps. The cause of that tree was not traced.
+
+Builds 4 to 8 were judged by ``make port-paths``, which times the final
+extraction at one corner. In build 4 the outputs were the worst: each had a
+hold cell from the repair after the clock tree, beside the port's 10 fF load,
+and ended 39 to 71 ps over hold at FF. The inputs' HB4xp67 cells, chosen by
+table delays that fall short of the routed ones, left them 10.4 ps over hold
+at FF (median), and the trim ran on the nets before they were routed, where
+the new cells looked faster than they are. The outputs' nets are now held for
+the routed ECO like the inputs', which delays an output at its port buffer's
+input. The ECO picks from the eight hold cells that ``scripts/hold_cell_delays.py``
+keeps, and steps each cell down on its extracted route.
+
+.. list-table:: Network ports of the top, one corner on the final extraction
+   :header-rows: 1
+
+   * - figure
+     - build 4
+     - build 8
+   * - hold cells on inputs, outputs
+     - 266, 341
+     - 482, 0
+   * - input setup at SS, worst / median
+     - +30.8 / +41.7 ps
+     - +55.6 / +69.5 ps
+   * - input hold at FF, worst / median
+     - +4.5 / +10.4 ps
+     - +3.3 / +5.6 ps
+   * - output setup at SS, worst / median
+     - +21.1 / +52.7 ps
+     - +48.8 / +95.7 ps
+   * - output hold at FF, worst
+     - +39.3 ps
+     - +30.8 ps
+
+Sign-off record run
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on build 8 passed the partition
+(SIGNOFF PASS, 28 passed) and failed the top on one item::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+The placer's own repair in global placement had removed the buffer that
+``buffer_ports`` put on ``core_rst_n``. The same run's ``make flat-timing``
+failed setup at SS (-52.4 ps) and hold at TT (-150.1 ps) at the first stages
+of ``u_bist_drained_sync``, whose crossing the flat additions did not bound.
+Global placement now buffers such an input again, and the flat additions
+bound the two MBIST switch crossings. The first version of the buffer step
+named the new buffer wrongly for its dont-touch mark, so the setup repair
+of detailed placement removed it again (build 9, sign-off electrical failed
+once more). Its top GDS, merged in a build folder at another path, also
+failed LVS (the partition copies not at their places), as the merge depends
+on the paths. Build 10 marks the inserted instance in the database, and was
+built in the project's own build folder. The partition's DEF, netlist and
+Liberty views stayed equal through builds 8 to 10.
+
+The top's sign-off of build 10 (``signoff run`` with ``--record``, then
+``make -k tests flat-timing clock-report``, ``make test-power`` and
+``make power-targets``) passed: SIGNOFF PASS blackcap_mdc, 29 passed, and
+every own test, flat timing, the clock report and the power targets.
+
+.. list-table:: Top of build 10 against release 1.4 (sign-off record runs)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run r16)
+     - release 1.5 (build 10)
+   * - setup at SS, hold at FF (sign-off, every mode)
+     - +45.2 ps, +4.6 ps
+     - +54.8 ps, +1.6 ps
+   * - flat setup at SS, flat hold at FF
+     - +44.8 ps, +4.6 ps
+     - +54.3 ps, +1.6 ps (``noc_rsp_data[35]``)
+   * - functional peak power
+     - 258.17 mW
+     - 257.61 mW
+   * - cells at synthesis (partition, top)
+     - 17,155 and 28,973
+     - 17,544 and 29,026
+   * - network port registers about their mean clock arrival
+     - -4.6 to +13.0 ps (SS)
+     - -6.6 to +34.5 ps (SS), -7.2 to +31.1 ps (FF)
 
 Not run
 -------
