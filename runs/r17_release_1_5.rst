@@ -164,8 +164,29 @@ every own test, flat timing, the clock report and the power targets.
      - -4.6 to +13.0 ps (SS)
      - -6.6 to +34.5 ps (SS), -7.2 to +31.1 ps (FF)
 
+Release run, hand-off and CI
+----------------------------
+
+A clone of commit ``3c2769f`` with an empty build folder built both levels
+with ``THREADS=8``. Its final DEF, GDS and netlist of both levels equal the
+working build's by SHA-256. The clone was then pulled to ``fa3b2ea``, which
+changes only documents and the recorded figures, so no stage ran again, and
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=8`` exited 0
+in 42 minutes::
+
+    SIGNOFF PASS mdc_quadrant: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS blackcap_mdc: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    power_targets: 8 runs read, 0 misses
+
+The partition's faults passed 5 of 5, the top's 9 of 9, and the record 25 of
+25 and 36 of 36. The release benches caught 26 of 30 mutants (survivors 7,
+18, 27, 29) and 27 of 30 (survivors 10, 15, 20), with 20 of 20 control
+mutants at both levels. ``make handoff`` in the same clone wrote 57 files and
+passed 4 of 4 check reports. CI (``HOME= bash .ci/run``) passed 9 of 9 checks
+in 863 s in a fresh clone of ``fa3b2ea``, beside the release run.
+
 Not run
 -------
 
-Sign-off of build 3, the project's own tests, flat timing, the record and
-release runs, the hand-off and CI were not run on release 1.5.
+A fresh clone of the final commit was not run through the release, since the
+commits after ``fa3b2ea`` change only documents.
